@@ -1,0 +1,25 @@
+// Behavioural model of the fakeram_256x64 macro for simulation
+module fakeram_256x64 (
+  output logic [64-1:0] rd_out,
+  input  logic [8-1:0] addr_in,
+  input  logic          we_in,
+  input  logic [64-1:0] wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [64-1:0] mem [256];
+
+  // A write returns the old word; without ce_in the read data is undefined
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
