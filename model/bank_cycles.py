@@ -282,9 +282,41 @@ class Bank:
 
 # Bank phase of one batch
 
-def run_batch(banks, seed, tokens, capacity, headroom, depth):
+def random_scores(seed, tokens):
     rng = random.Random(seed)
-    scores = [[random_bf16(rng) for _ in range(EXPERTS)] for _ in range(tokens)]
+    return [[random_bf16(rng) for _ in range(EXPERTS)] for _ in range(tokens)]
+
+
+def span(text):
+    first, _, last = text.partition("-")
+    return range(int(first), int(last or first) + 1)
+
+
+def read_case(path):
+    """A directed batch: capacity, token count, idle cycles after each token, and scores by token and expert."""
+    case = {"capacity": 63, "tokens": 1, "gap": 0, "default": 0}
+    rows = []
+    with open(path) as text:
+        for line in text:
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if fields[0] == "score":
+                rows.append(fields[1:])
+            else:
+                case[fields[0]] = int(fields[1], 0)
+    scores = [[case["default"]] * EXPERTS for _ in range(case["tokens"])]
+    for row in rows:
+        tokens, experts, first = span(row[0]), span(row[1]), int(row[2], 0)
+        step = int(row[3]) if len(row) > 3 else 0
+        for offset, token in enumerate(tokens):
+            for expert in experts:
+                scores[token][expert] = first + step * offset
+    return case, scores
+
+
+def run_batch(banks, scores, capacity, headroom, depth, gap=0):
+    tokens = len(scores)
     bank_list = [Bank(banks, bank, capacity) for bank in range(banks)]
     owner = []
     for bank in bank_list:
@@ -293,6 +325,7 @@ def run_batch(banks, seed, tokens, capacity, headroom, depth):
 
     beats = 2 * tokens
     beat = 0
+    valid_from = 0
     room_history = deque([True] * READY_LATENCY, maxlen=READY_LATENCY)
     now = 0
     stalls = 0
@@ -300,11 +333,12 @@ def run_batch(banks, seed, tokens, capacity, headroom, depth):
     while True:
         # Shared ready, from the fill of every queue four cycles back
         ready = room_history[0]
-        if beat < beats and not ready:
+        valid = beat < beats and now >= valid_from
+        if valid and not ready:
             stalls += 1
 
         # Accepted beat, filtered at the next cycle, lands in the queues five cycles on
-        if beat < beats and ready:
+        if valid and ready:
             token, half = divmod(beat, 2)
             for lane in range(LANES):
                 expert = LANES * half + lane
@@ -315,6 +349,8 @@ def run_batch(banks, seed, tokens, capacity, headroom, depth):
                     bank.landing.append((now + INPUT_LATENCY, (local, (key, token))))
             last_accept = now
             beat += 1
+            if half:
+                valid_from = now + 1 + gap
 
         for bank in bank_list:
             bank.cycle(now)
@@ -326,10 +362,17 @@ def run_batch(banks, seed, tokens, capacity, headroom, depth):
         if beat == beats and now > last_accept + INPUT_LATENCY and all(bank.idle() for bank in bank_list):
             break
 
+    # Every expert must end with exactly its best entries
     entries = 0
     for bank in bank_list:
         bank.final_check()
         entries += sum(bank.sizes)
+        for local in range(bank.count):
+            expert = bank.first + local
+            offered = sorted(((score_key(scores[token][expert]), -token) for token in range(tokens)), reverse=True)
+            best = sorted((key, -token) for key, token in bank.heaps[local][:bank.sizes[local]])
+            if best != sorted(offered[:capacity]):
+                raise AssertionError(f"expert {expert} did not keep its best {capacity} entries")
     busiest = max(bank_list, key=lambda bank: bank.busy_cycles)
     return {
         "phase": now,
@@ -344,6 +387,12 @@ def run_batch(banks, seed, tokens, capacity, headroom, depth):
     }
 
 
+def report(banks, seed, result, depth):
+    print(f"{banks:>5} {seed:>4} {result['phase']:>6} {result['busiest']:>7} {result['port_stalls']:>5} "
+          f"{result['queue_stalls']:>6} {result['fill']:>4} / {depth:<2} {result['inserted']:>7} "
+          f"{result['dropped']:>6} {result['batch']:>6}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--banks", type=int, nargs="+", default=[6, 7, 8])
@@ -352,7 +401,10 @@ def main():
     parser.add_argument("--capacity", type=int, default=63)
     parser.add_argument("--headroom", type=int, help="override the queue headroom of every bank count")
     parser.add_argument("--depth", type=int, help="override the queue depth of every bank count")
+    parser.add_argument("--case", help="run one directed batch from a case file instead of random batches")
     args = parser.parse_args()
+    if args.case:
+        case, case_scores = read_case(args.case)
 
     failed = False
     print(f"{'banks':>5} {'seed':>4} {'phase':>6} {'busiest':>7} {'port':>5} {'queue':>6} {'fill':>9} "
@@ -363,21 +415,27 @@ def main():
         depth = args.depth if args.depth is not None else queue_depth(banks)
         headroom = args.headroom if args.headroom is not None else queue_headroom(banks)
         worst = 0
-        overflow = False
-        for seed in range(1, args.seeds + 1):
+        broken = False
+        for seed in range(1, 2 if args.case else args.seeds + 1):
             try:
-                result = run_batch(banks, seed, args.tokens, args.capacity, headroom, depth)
-            except OverflowError as error:
-                print(f"FAIL banks {banks} seed {seed}: {error}")
-                overflow = True
+                if args.case:
+                    result = run_batch(banks, case_scores, case["capacity"], headroom, depth, case["gap"])
+                else:
+                    scores = random_scores(seed, args.tokens)
+                    result = run_batch(banks, scores, args.capacity, headroom, depth)
+            except (OverflowError, AssertionError) as error:
+                where = "" if args.case else f" seed {seed}"
+                print(f"FAIL banks {banks}{where}: {error}")
+                broken = True
                 continue
             worst = max(worst, result["batch"])
-            print(f"{banks:>5} {seed:>4} {result['phase']:>6} {result['busiest']:>7} {result['port_stalls']:>5} "
-                  f"{result['queue_stalls']:>6} {result['fill']:>4} / {depth:<2} {result['inserted']:>7} "
-                  f"{result['dropped']:>6} {result['batch']:>6}")
+            report(banks, 0 if args.case else seed, result, depth)
 
-        if overflow:
+        if broken:
             failed = True
+            continue
+        if args.case:
+            print(f"CASE {args.case} banks={banks} passed")
             continue
         limit = BATCH_LIMIT.get(banks)
         print(f"MODEL batch_cycles {worst} banks={banks} limit={limit if limit else 'none'}")
