@@ -1,0 +1,542 @@
+Rosetown-ECR plan
+=================
+
+Rosetown-ECR is the expert-choice routing engine of one compute cluster. For each batch of up to 1,024 tokens it takes
+the router scores of the cluster's 32 experts, keeps the best C tokens of each expert in a bounded min-heap, and then
+sends every token, in token order, the experts that chose it with their weights. It is one flat block (``rosetown_ecr``)
+in ASAP7 on the restricted cell list, with a core clock of 850 MHz, 21 SRAM macros and about 50,000 placed cells.
+
+Everything that can be seen at the ports and registers is given in the Rosetown-ECR interface, which this plan does not
+repeat. This plan covers how the block is built, where it sits, and how its sizes and margins were derived.
+
+We keep the block flat. At this size a full layout takes minutes, and a hardened bank would only add boundary budgets,
+abstract views and a split IR limit.
+
+Design
+------
+
+A batch passes through the units below in order. Scores enter on the north edge, survivors of the filter travel down
+to the heap banks, and after the last insertion the inversion engine turns the per-expert heaps into per-token lists
+that the streamer sends back out on the north edge.
+
+================= ============================================================ ========================================
+Unit              Job                                                          Storage
+================= ============================================================ ========================================
+``ingress``       input register, root shadows and filter, batch framing,      32 shadows of 17 bits
+                  ``s_axis_tready``
+``crossbar``      steers surviving lanes to their banks, two register stages
+``heap_bank`` x 8 insertion queue, roots and heap sizes, sift engine, write     queue of 32 entries, 2 x
+                  buffers, read port for the inversion                          ``fakeram7_128x64``
+``inversion``     count, offset and scatter passes by slice, token-table       4 x ``fakeram_256x64`` (token table)
+                  epoch and sweep
+``streamer``      slot memory, output beats, output skid buffer                1 x ``fakeram7_2048x39`` (slot memory)
+``reg_port``      register port in ``clk_reg``, four-phase crossing
+``reg_file``      registers in ``clk_core``, cycle counter
+wrappers          SRAMs, clock gates, synchronizers, reset synchronizers
+================= ============================================================ ========================================
+
+The bank count is the parameter ``NUM_BANKS``. Eight banks are planned and 6 to 8 must elaborate, although only eight
+are tested. Bank b owns experts ``bank_first_expert(NUM_BANKS, b)`` up to the next bank's first expert, so the ranges
+are as even as the count allows. At eight banks bank b owns experts 4b to 4b+3, and lane group g (lanes 4g to 4g+3)
+feeds bank g on beat 0 and bank g+4 on beat 1.
+
+Scores are compared as keys in IEEE 754 total order (``score_key`` in the package), and entries with equal keys are
+ordered by token ID. Tokens arrive in increasing order, so a new score beats a kept entry exactly when its key is
+strictly greater. Every compare inside a heap, however, uses the key and then the token, because entries inside a heap
+can have equal keys.
+
+Ingress and filter
+~~~~~~~~~~~~~~~~~~
+
+Each beat is captured in the input register next to the pins. In the next cycle the filter register compares the 16
+lanes with the root shadows of their experts and marks the survivors. A lane survives when its expert's shadow full bit
+is clear, or when its key is strictly greater than the shadow key. The crossbar takes the survivors from there.
+
+The shadows are registered copies of the banks' ``root_key`` and ``root_full`` outputs, one transport register away
+from the banks. A stale shadow is safe as long as it is never above the true root. While a heap fills its root can only
+fall, and the clear full bit lets every score through. Once the heap is full its root can only rise, so an old shadow
+can only let extra scores through, and the bank drops those in one cycle against its true root.
+
+The full bit must not be set early. A bank sets the full bit of an expert only once the C-th entry's sift-up has
+finished, in the same update as the settled root, and it never publishes a root value from the middle of an insertion.
+Here is the case that the rule closes. With C = 63, expert 0 holds 62 entries whose lowest is 5.0. Token 62 scores 1.0
+and is appended, so the heap reaches 63 entries while the new entry still sifts up from level 5 towards the root. If
+the bank published the full bit at the append, the shadow would still hold 5.0, and a later token scoring 3.0 that
+reaches the filter during the sift-up would be dropped, although it beats the settled root (1.0). With the rule, the
+shadow stays not full until the root reads 1.0, and the 3.0 passes.
+
+The ingress also frames the batch. It latches CAPACITY and EXPERT_BASE at the batch's first accepted beat
+(``batch_capacity`` and ``batch_expert_base``) together with a stamp of the cycle counter, counts tokens, handles the two
+malformed cases, and pulses ``batch_valid`` once the last beat is accepted. ``s_axis_tready`` comes from the ready
+register, gated by the reset after the register. It is low during reset and the sweep that follows, while
+CONTROL.PAUSE holds a new batch back, from a batch's last beat until ``heap_release`` has cleared the full bits and the
+cleared bits have reached the shadows (a few cycles after the pulse), and while any bank queue lacks room.
+
+Crossbar
+~~~~~~~~
+
+The crossbar has a crossbar register and then a transport register near the banks. For each bank it forwards the slot
+valids, the scores and the token of the current beat, and it sends the batch's end mark to every bank whether or not
+the bank has survivors on that beat. At eight banks a bank's four experts sit in one lane group, so the crossbar is a
+column of registers. At six or seven banks a bank's experts can come from any lanes and the same RTL does the full
+steering.
+
+Heap banks
+~~~~~~~~~~
+
+Each bank has an insertion queue, the roots and sizes of its experts in flops, and two single-port macros for heap
+levels 1 to 5. A heap holds up to 63 entries, with heap index i (root 0) and children 2i+1 and 2i+2. Each word of a
+macro holds one sibling pair, with the left entry ``{score, token}`` in bits 25:0 and the right entry in bits 51:26.
+Odd levels sit in the odd macro and even levels in the even macro.
+
+===== ===== ========================== =================================
+Level Macro Words per expert           Word of expert e (local index)
+===== ===== ========================== =================================
+1     odd   1                          21e
+2     even  2                          10e to 10e+1
+3     odd   4                          21e+1 to 21e+4
+4     even  8                          10e+2 to 10e+9
+5     odd   16                         21e+5 to 21e+20
+===== ===== ========================== =================================
+
+Four experts use 84 odd and 40 even words of the 128, and six experts (the largest bank at six banks) use 126 and 60.
+
+The queue takes up to one entry per expert per cycle and gives one a cycle to the sift engine, which runs one
+insertion at a time. When the expert's heap holds fewer than C entries, the entry is appended at index size and sifted
+up. When it holds C, the entry is checked against the true root. It is dropped unless its key is strictly greater, and
+otherwise it replaces the root and sifts down. A drop costs one cycle.
+
+A sift-down level step reads the pair at level L, compares the two children with each other and with the new entry,
+and sends the next address to the other macro, all in one cycle. The pair at level L-1 is only complete after that
+compare, and it lives in the same macro as level L+1, which is read in the next cycle. Each macro therefore has a
+one-entry write buffer that writes in the macro's next free cycle, and a read whose address matches the buffered write
+takes the buffer's data. The macros have no write mask, so the sibling of a written entry comes from the pair read
+earlier. Sift-up works the same way in the other direction, and its first step can read the new entry's own pair (for
+its sibling) and the parent pair together, because they sit in different macros. The root check of a full heap shares
+its cycle with the read of level 1, whose address depends only on the expert.
+
+The table shows a replacement that sinks to level 5. The last step needs both buffers while the odd one still holds
+level 3, so the engine waits one cycle for it. The cycle model counts these waits, about 480 cycles per bank in a batch
+at eight banks. The last writes of an insertion drain during the first cycles of the next one.
+
+===== ================= ================ ===================================
+Cycle Odd macro port    Even macro port  Known at the end of the cycle
+===== ================= ================ ===================================
+1     read level 1                       new root, entry goes to level 1
+2                       read level 2     level 1 pair, to the odd buffer
+3     read level 3                       level 2 pair, to the even buffer
+4     write level 1     read level 4     level 3 pair, to the odd buffer
+5     write level 3     write level 2    nothing, the engine waits
+6     read level 5                       level 4 and level 5 pairs
+===== ================= ================ ===================================
+
+``root_key`` and ``root_full`` change only when an insertion has finished, as the filter section requires. A bank
+reports ``bank_done`` once it has seen the end mark, inserted every survivor and drained both buffers. For the
+inversion it then serves read steps. Step s returns, two cycles later, the two entries of odd word s, the two entries of
+even word s and the root of expert s, each valid only where its heap index is below that expert's size. Reading a
+whole bank takes 21 steps per expert (84 at eight banks). ``heap_release`` sets every size to zero and clears the full
+bits for the next batch.
+
+The bank's clock gate opens for queue activity, an insertion, a pending buffered write or a read step.
+
+Inversion
+~~~~~~~~~
+
+The inversion engine turns the heaps into per-token lists in eight slices of 128 tokens. The token table holds one
+64-bit word per token, token t in macro t mod 4 at address t div 4.
+
+====== =========================================
+Bits   Field
+====== =========================================
+31:0   expert bitmap
+37:32  entry count
+48:38  slot offset
+49     epoch
+====== =========================================
+
+For each slice it runs three passes. The count pass reads the heaps and, for each entry whose token lies in the slice,
+sets the expert's bit in the token's word by a read-modify-write, two cycles per entry in each macro. The offset pass
+reads the slice's 128 words, computes each token's count and running offset, and writes them back. The scatter pass
+reads the heaps again and writes each entry to slot address offset[t] plus the rank of the expert among the bits set in
+the token's bitmap, so slots run in token order and, within a token, in increasing expert order. The count and offset
+passes of slice k+1 run on the token table while the slot memory serves the scatter of slice k and the streaming of
+slice k-1. ``heap_release`` follows the last scatter pass.
+
+The slot entry is 39 bits: the BF16 weight as received in 15:0, the local expert in 20:16, a last-entry-of-token flag
+in 21, the token ID in 31:22, and zero in 38:32.
+
+The epoch bit flips at every batch. Every batch runs the offset pass over all eight slices, whatever its token count,
+and writes back every word with the current epoch, and a word whose epoch is stale reads as zero. A short batch
+therefore cannot leave a word that a later batch takes for its own. After reset the engine sweeps all 1,024 words (256
+cycles over the four macros) before it raises ``sweep_done``.
+
+The token table and the slot memory belong to one batch at a time. A batch's first count pass waits for
+``stream_done`` of the previous batch, while its input and insertions may overlap the previous batch's streaming. The
+batch's capacity, EXPERT_BASE, token count, epoch and stamp travel with it through the inversion engine and the
+streamer.
+
+Streamer
+~~~~~~~~
+
+The streamer owns the slot memory, whose single port is shared by the scatter writes and its own reads. It reads the
+slots in order up to the slots written so far (``slice_slots_end``), packs each token's entries four to a beat, and
+sends an empty beat for every token ID that has no slot. The output goes through a skid buffer next to the pins, and
+``m_axis_tvalid`` is gated by the reset after its register. At the batch's last accepted beat it reports
+``stream_done``, the token count and ``done_cycles``, the cycle counter minus the batch's stamp.
+
+Register port and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs in ``clk_reg``. It takes a request, raises ``xfer_req`` with the address, write flag and data
+held stable, and waits for the synchronized ``xfer_ack``. The register file in ``clk_core`` synchronizes ``xfer_req``
+through two flops, performs the access, and raises ``xfer_ack`` with the read data held stable. The port then pulses
+``reg_ack``, lowers ``xfer_req``, and takes no new request until the synchronized ``xfer_ack`` is low again and
+``reg_req`` has been seen low. Because address, data and read data are held for the whole phase, only the two request
+and acknowledge bits are synchronized. The register file also keeps the free-running cycle counter that stamps batches.
+
+Wrappers
+~~~~~~~~
+
+Every macro and special cell sits behind a wrapper, so the RTL names no kit cell outside these files.
+
+================ ====================================== ==========================================================
+Wrapper          Contains                               Notes
+================ ====================================== ==========================================================
+``sram_128x64``  ``fakeram7_128x64``                    heap levels, two per bank
+``sram_256x64``  ``fakeram_256x64``                     token table, four
+``sram_2048x39`` ``fakeram7_2048x39``                   slot memory
+``clock_gate``   ``ICGx1_ASAP7_75t_R``                  test enable is ``scan_en`` or ``scan_mode``
+``sync_2ff``     two flops with synchronous reset       every single-bit crossing
+``reset_sync``   two flops with asynchronous reset      the only non-scan flops, bypassed in ``scan_mode``
+================ ====================================== ==========================================================
+
+Read data of a macro appears after the edge that samples a read and is undefined after an edge without one, so the RTL
+registers what it needs. On a write the read data is the old word. The simulator uses behavioural models of our own
+for all three macros, because the kit ships an empty stub for the 128x64 and models that merge a write into the old
+word for the others.
+
+Clocks and modes
+----------------
+
+============ ========== ============ ============ ============================
+Clock        Port       ``func``     ``shift``    Setup / hold uncertainty
+============ ========== ============ ============ ============================
+``clk_core`` clk_core   1.176 ns     10 ns        35 / 8 ps
+``clk_reg``  clk_reg    5.0 ns       10 ns        150 / 8 ps
+============ ========== ============ ============ ============================
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clock pins carry the 100 MHz shift clock. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAMs, which have
+typical views only. The two clocks are asynchronous. Every crossing is bounded by a maximum delay of one period of the
+receiving clock, with clock latency ignored and no hold check, and the written reason sits next to each bound in the
+constraints.
+
+``clk_core`` enters on the west edge and drives about 13,500 flops and 21 macro clock pins. Each bank, the inversion
+engine and the streamer have their own clock gate, ten in all. The macros' clock pins are hung on the register tree
+after it is built, with their arrival set ahead of the registers that drive the macro inputs by about the macros'
+50 ps input hold. The hold is then met by clock arrival instead of chains of hold buffers, which must be full-size
+here because the kit's hold buffers are banned. Both macros of a bank get the same offset, so the sift loop, which runs
+from macro to macro, sees none of it, while paths from registers into a macro lose the offset from their setup budget.
+Hold buffers may take at most 10% of cell area, and SLVT cells at most 32% of the cells.
+
+Scan replaces every flop except the reset synchronizers' with SDFH cells. No ASAP7 scan flop has an asynchronous
+reset, which is why every control flop uses a synchronous one. There are eight chains, stitched by location after the
+first global placement. Chains 0 to 6 hold the ``clk_core`` flops, about 1,900 each, and chain 7 holds the ``clk_reg``
+flops, so no chain crosses a clock domain. The RTL ties ``scan_out`` to 0 and the layout connects the chains.
+
+Floorplan
+---------
+
+The data flow runs from the north edge down to the banks and the south band, and back up to the north edge. The
+outline is a 1.6:1 rectangle, planned at 248 x 155 um (derived below).
+
+================ ======== ===================================================================================
+Band             Height   Contents
+================ ======== ===================================================================================
+north            15 um    input registers and filter (lane group g above column g), crossbar register, output
+                          register and skid buffer next to the ``m_axis`` pins
+bank field       64 um    four columns of 62 um, bank g at the top and bank g+4 at the bottom of column g,
+                          with the queues between them
+south            76 um    slot memory along the south edge, turned with its pins facing north, a logic
+                          channel of at least 14 um, then the token-table macros and the inversion logic
+================ ======== ===================================================================================
+
+The band heights are planning figures. The south band is set by its macros (20.33 + 14 + 42.0 = 76.3 um). In the bank
+field, each bank's two macros face each other across 28.6 um of sift logic, one of them mirrored because the pins are
+on the macro's west edge, and neighbouring columns meet at the macros' pinless backs. A column of the field has
+62 x 64 = 3,970 um2, of which its four macros take 1,444 um2, and its two banks need about 1,400 um2 of cells, so the
+free area is filled to about 55%. The south band is emptier (about 37%), and the placer may use it for inversion and
+streamer logic.
+
+The slot memory is 166.6 um long, more than the core's height, so it lies turned along the south edge. Its pins spread
+along its length (read data, write data, then address and control), and the logic for each group sits opposite it.
+Channels between macros are either zero or at least 14 um wide, because narrower rows get no taps, and placement
+keep-outs hold the channels' mouths open. The floorplan scripts find every macro and pin by query.
+
+The north edge carries both streams in the neighbour's expert order, west to east:
+
+1. ``s_axis_tdata`` 0 to 63 (lanes 0 to 3), then ``m_axis_tdata`` 31 to 0
+2. ``s_axis_tdata`` 64 to 127 (lanes 4 to 7), then ``m_axis_tdata`` 63 to 32
+3. the stream control pins: ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``m_axis_tvalid``,
+   ``m_axis_tlast``, ``m_axis_tready``
+4. ``s_axis_tdata`` 128 to 191 (lanes 8 to 11), then ``m_axis_tdata`` 95 to 64
+5. ``s_axis_tdata`` 192 to 255 (lanes 12 to 15), then ``m_axis_tdata`` 127 to 96
+
+The west edge carries the clocks, resets, register port and scan pins, with the register port logic, the crossings and
+the reset synchronizers behind them. The pin order is a file that the floorplan reads, and it is part of the hand-off.
+
+Power grid
+----------
+
+Signals route on M1 to M7 and power on M8 (horizontal) and M9 (vertical), and the block's supply pins are the M9
+straps. The M1 and M2 followpins reach M9 through via stacks where the straps cross them, and the macros' M4 supply
+stripes are reached the same way. The turned slot memory's M4 stripes run parallel to the M9 straps and would never
+meet one, so the macro gets its own M8 straps across its 20.33 um height, joined to its stripes by via stacks. Static
+IR drop must stay within 2% on each rail with the workload's activity and the stated macro powers (1.0 mW per 128x64,
+1.5 mW per 256x64, 2.5 mW for the 2048x39). Strap widths and pitches are sized from the IR analysis.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell area, the macro area and the 52% starting utilization, counted as cells and macros
+over the core with the scan flops in.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad W = \sqrt{1.6\,A_{core}}, \qquad H = W / 1.6
+
+The macro area is 16 x 361 um2 (16.72 x 21.6 um) + 4 x 702 um2 (16.72 x 42.0 um) + 3,387 um2 (20.33 x 166.6 um), or
+11,970 um2. The planning estimate of the cells is below.
+
+=========================================== ======= =======
+Unit                                        Flops   Cells
+=========================================== ======= =======
+ingress and filter                          1,200   3,000
+crossbar                                    900     1,500
+8 bank queues and write buffers             7,200   20,000
+8 sift engines, roots and sizes             2,600   10,000
+inversion                                   600     4,000
+streamer                                    600     2,500
+register port, crossings and resets         400     1,500
+clock tree, repair and hold buffers                 6,000
+total                                       13,500  48,500
+=========================================== ======= =======
+
+At 0.36 um2 per scan flop the flops take 4,860 um2, and the other 35,000 cells at about 0.09 um2 take 3,140 um2, so
+the cells are about 8,000 um2. The core is then (8,000 + 11,970) / 0.52 = 38,400 um2, or 248 x 155 um.
+
+This is the plan's estimate. The floorplan step computes the outline from the synthesized cell area with the same
+formula, and that figure replaces the estimate here once the RTL has been synthesized, which has not happened yet. The
+outline is fixed at RTL freeze. At the first synthesis ``NUM_BANKS`` is set within 6 to 8 to come nearest 50,000
+cells, and eight are expected to stay, because the queues deepen as the banks get fewer.
+
+Queue depth and headroom
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A survivor reaches its bank queue at most 5 cycles after its beat is accepted (input register, filter register,
+crossbar register, transport register, queue write). Queue fill reaches the ready pin in at most 4 cycles (fill compare
+register, transport register, combine register, ready register). When a queue crosses its threshold, the beats already
+in the input path and those accepted before ready falls can still arrive, which is 9 beats. A queue has room when its
+fill is at most depth minus headroom.
+
+At eight banks a bank's experts all sit in one half of the token, so at most 5 of any 9 consecutive beats carry them,
+with up to 4 survivors each. The headroom is 5 x 4 = 20 entries. At six banks the largest banks own six experts, also
+in one half (banks 2 and 5, experts 10 to 15 and 26 to 31), so the headroom is 5 x 6 = 30. Seven banks use the six-bank
+sizes, which cover them, since their worst bank needs 25.
+
+The threshold must also keep a bank busy while ready comes back. Once a queue falls to the threshold, new entries arrive
+9 cycles later at the earliest, and the bank takes at most one entry a cycle, so the threshold must be at least 9
+entries. We give it 12, so the depth is 20 + 12 = 32 at eight banks and 30 + 12 = 42 at six and seven. A queue entry
+is 28 bits (score, token and a 2-bit local expert) at eight banks.
+
+The cycle model confirms both numbers. The largest fill it sees is 30 of 32 entries at eight banks and 39 of 42 at six.
+With R8's original six-bank queue of 32 entries (threshold 2), the model puts the batch at 11,909 to 12,083 cycles,
+over the six-bank limit.
+
+Loop budgets
+~~~~~~~~~~~~
+
+The sift-down level step is the block's critical loop, from one macro's clock to the other macro's address pins. The
+SRAM figures come from typical-only views with 10% derate, so the table is an estimate at SS.
+
+=================================================== =====
+Sift-down level step                                ps
+=================================================== =====
+macro clock to read data, with 10% derate           240
+wire to the compare logic                           30
+three key-and-token compares in parallel            250
+select and next address                             150
+write buffer address match and bypass               40
+wire and setup at the other macro, with derate      85
+setup uncertainty                                   35
+total, of a 1,176 ps period                         830
+=================================================== =====
+
+The write data leaves the loop through the write buffer. The two macros of a bank face each other across the sift
+logic to keep the wires short.
+
+The count pass's read-modify-write on the token table has the same shape with a shorter middle.
+
+=================================================== =====
+Token-table read-modify-write                       ps
+=================================================== =====
+macro clock to read data, with 10% derate           240
+wire to the merge logic                             30
+epoch check, expert decode and bit set              160
+write data select                                   40
+wire and setup at the macro, with derate            85
+setup uncertainty                                   35
+total, of a 1,176 ps period                         590
+=================================================== =====
+
+Each macro alternates a read and a write, and a new read of a macro waits until its write is done, so two entries of
+one token never meet in flight. The filter compare, the queue fill and ready path, and the popcount for the slot
+address are each broken by the registers described above. Long paths are fixed in the RTL while placed timing is still
+more than about 5% short.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+=========================================================== ========== =========== =============
+Ports                                                       Outside    Uncertainty Left inside
+=========================================================== ========== =========== =============
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,       530 ps     35 ps       611 ps
+``m_axis_tready`` (inputs)
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,       470 ps     35 ps       671 ps
+``s_axis_tready`` (outputs)
+``reg_*``, either way                                       2.5 ns     150 ps      2.35 ns
+``scan_*`` in ``shift``, either way                         4.0 ns                 about 6 ns
+=========================================================== ========== =========== =============
+
+Every stream port is registered within about 20 um of its pin. The only logic between a stream register and its pin is
+the reset gate on ``s_axis_tready`` and ``m_axis_tvalid``. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs see
+5 fF on the streams and 10 fF elsewhere.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The budget is for a 1,024-token batch of random scores at C = 63 with the sink always ready, from the first accepted
+input beat to the last accepted output beat. Its largest part, the bank phase, comes from our cycle model of the banks
+(``model/bank_cycles.py``). The model runs every bank cycle by cycle with its queue, one insertion at a time, one level
+step per cycle, each macro's single port in every cycle, and the one-entry write buffers with their bypass. It couples
+the banks through the shared ready with the 5-cycle input path and the 4-cycle ready path, and publishes roots and full
+bits as the filter section requires. It checks every heap read against a reference heap, checks that every expert ends
+with its best C entries, and stops on a queue fill above the depth. The rest of the budget is the count and offset of
+the first slice (about 200 cycles), the slot memory (one write and one read for each of the 32 x 63 = 2,016 entries),
+and about 100 cycles of pipeline latency.
+
+.. code-block:: console
+
+   $ python3 model/bank_cycles.py --banks 6 7 8 --seeds 4
+
+Over seeds 1 to 4 the model gives the figures below. "Ready low" counts the cycles in which a beat was waiting and
+``s_axis_tready`` was low because of a queue.
+
+====== =============== ================= =========== ================= =================
+Banks  Bank phase      Busiest bank      Ready low   Largest fill      Batch
+====== =============== ================= =========== ================= =================
+8      4,530 to 4,658  4,321 to 4,378    2,469 to    30 of 32          8,862 to 8,990
+                                         2,593
+7      5,514 to 5,633  5,262 to 5,560    3,444 to    34 of 42          9,846 to 9,965
+                                         3,553
+6      6,261 to 6,491  6,157 to 6,372    4,184 to    39 of 42          10,593 to 10,823
+                                         4,411
+====== =============== ================= =========== ================= =================
+
+The banks are about twice as slow as the input, so ready is low for much of the input phase. The bank phase exceeds
+the busiest bank's work by about 250 cycles at eight banks, which is what the shared ready costs.
+
+==================================================== ========= =========
+Phase (worst seed)                                   8 banks   6 banks
+==================================================== ========= =========
+input and insertion (bank phase)                     4,658     6,491
+count and offset of the first slice                  200       200
+slot memory, 2,016 writes and 2,016 reads            4,032     4,032
+pipeline latency                                     100       100
+total                                                8,990     10,823
+limit                                                10,000    12,000
+==================================================== ========= =========
+
+Eight banks keep 10% in hand and six keep 9.8%. The requirements give no limit for seven banks, and the model puts them
+at 9,965. Without slices, the count pass (1,008 cycles) and the offset pass (512) would run before the slot memory
+starts, and eight banks would need about 10,300 cycles.
+
+The model prints ``MODEL batch_cycles N`` for each bank count, the worst over its seeds, and exits with an error when a
+queue overflows, a heap read returns a stale entry, an expert loses one of its best entries, or the eight-bank or
+six-bank figure exceeds its limit. It was seen to fail on these inputs:
+
+==================================================== ===========================================================
+Command                                              Result
+==================================================== ===========================================================
+``--banks 8 --seeds 1 --headroom 12``                queue reached 33 of 32 entries at cycle 27, exit 1
+``--banks 8 --seeds 1 --headroom 30``                8-bank batch 10,249 cycles, over the limit, exit 1
+``--banks 6 --seeds 4 --depth 32``                   6-bank batch 12,083 cycles, over the limit, exit 1
+==================================================== ===========================================================
+
+Two copies of the model with the filter rules broken, made only to see the checks fail, also failed. Without the full
+bit, a 200-token batch lost entries of expert 0 at the first seed, while a 1,024-token batch passed, because the entries
+lost early are not among the best 63 of a long random batch. With the full bit set at the C-th append, random batches
+passed at every length tried, and only the directed case ``tests/cases/full_bit_sift_up.case`` failed. That case holds
+the input six cycles after each token so that token 63 reaches the filter during the sift-up. The model with the rules
+as written passes it at six, seven and eight banks.
+
+.. code-block:: console
+
+   $ python3 model/bank_cycles.py --case tests/cases/full_bit_sift_up.case
+
+The testbench's workload run prints ``FIGURE batch_cycles N``, the largest over its batches, and the back-to-back
+interval. The measured eight-bank figure must agree with the model's within 5%, and a larger difference means that the
+RTL or the model departs from the schedule above. No such comparison has been made yet, because the RTL and the
+testbench are still being written.
+
+Resets
+------
+
+The visible effect of each reset, and the minimum low times, are given in the Rosetown-ECR interface, section Resets.
+Inside, the rules are these.
+
+Each domain has a reset synchronizer (``u_core_reset`` and ``u_reg_reset``) whose output ``rst`` rises asynchronously
+with the pin and falls two edges after the pin is released. In ``scan_mode`` it follows the pin directly. Every control
+flop is cleared synchronously by ``rst``. Data registers and SRAM contents are not reset, and every path that reads
+them is qualified by control state, such as a size, a valid or a count.
+
+A synchronous clear needs clock edges, and a closed clock gate would withhold them. Every clock gate's enable is
+therefore forced on while its domain's ``rst`` is high. The gate opens within one cycle of the assertion and the next
+edge clears the flops behind it, which with a cycle of margin on each side gives the four-cycle minimum.
+
+A registered output would still be high at the first edge after an asynchronous assertion, and the neighbour would
+complete a transfer that the block then forgets. ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are therefore the
+AND of their register with the inverted ``rst`` of their domain, so they fall with the reset itself.
+
+================================= ============================================ ============================================
+Item                              Core reset                                   Register-port reset
+================================= ============================================ ============================================
+``s_axis_tready``,                low at once, held low through the sweep      not affected
+``m_axis_tvalid``
+``reg_ack``                       not gated, a new request waits because       low at once
+                                  ``xfer_ack`` stays low
+queues, heaps, batches            sizes, valids and counters cleared, the      not affected
+                                  batch in flight is dropped
+registers                         reset values                                 not affected
+four-phase crossing               ``xfer_ack`` and its synchronizer cleared,   ``xfer_req`` cleared, the port waits for
+                                  a held ``xfer_req`` is served after release  the synchronized ``xfer_ack`` to fall
+token table                       swept after release (about 260 cycles),      not affected
+                                  ``sweep_done`` then lets ready rise
+================================= ============================================ ============================================
+
+A register-port reset in the middle of a handshake can leave ``xfer_ack`` high in ``clk_core`` for a while. The port
+waits for it to fall before it takes a request, so a stale acknowledge never completes a new one.
+
+Estimates
+---------
+
+Several figures in this plan are estimates and will be replaced as the flow produces real ones. The SRAM timing,
+including the loop budgets and the clock offset of the macro pins, rests on typical-only views with a 10% derate. The
+cell count, cell area, outline and band heights are planning figures until the first synthesis. The macro powers used
+for IR drop are the stated estimates. In the cycle budget, only the bank phase comes from a model run, and the 200
+cycles of the first slice and the 100 cycles of pipeline latency are estimates until the testbench measures the batch.
