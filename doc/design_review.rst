@@ -1,0 +1,107 @@
+Rosetown-ECR design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it. Every row below is a fault that was
+shown with a failing case, and the fix is now part of the plan. Rows R1 to R9 come from that review, and S1 from a
+second reading of the plan. Runs named ``test=...`` are testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A replacement sinks past level 2. The level-1 pair is complete only after the level-2 compare, so its write
+       falls on the edge that reads level 3 in the same odd macro, and one access is lost at every level from there.
+       Sift-up has the same problem.
+     - serious
+     - A one-entry write buffer per macro, written in the macro's next free cycle, with a bypass for reads of the
+       buffered word. The engine waits one cycle when an entry sinks to level 5.
+     - ``test=sift``: back-to-back replacements that sink to level 5 on one expert and on different experts of one
+       bank, checked entry by entry. The cycle model checks every heap read against a reference heap.
+       ``test=workload`` compares ``batch_cycles`` with the model.
+   * - R2
+     - C = 63. Token 0 scores 5.0 for expert 0 and token 1 scores 1.0. The filter drops token 1 against the 5.0
+       shadow, although the heap holds one entry. The same happens at every batch start and after power-up.
+     - serious
+     - A full bit in each shadow, cleared by reset and by the heap release. While it is clear every score passes.
+     - ``test=filter``: decreasing scores over fewer than 63 tokens, every token kept, and again as the second batch
+       after a full one. A long random batch hides this fault, so the workload run does not cover it.
+   * - R3
+     - ``rst_core_n`` falls 0.3 ns after an edge while ``tvalid`` and ``tready`` are high. The ready flop still drives
+       1 at the next edge, the neighbour retires the beat, and the same edge clears the ingress. ``m_axis_tvalid``
+       and ``reg_ack`` fail alike.
+     - serious
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are the AND of their register and the inverted reset of
+       their domain, which asserts asynchronously.
+     - ``test=resets``: each reset alone at sub-cycle offsets in mid-transfer, with an assertion that no handshake
+       completes from the asserting edge to the end of the reset, and an access in the first cycle after.
+       ``test=reset_min`` at the minimum length.
+   * - R4
+     - Gate-level simulation from a random start. A bank's clock gate enable powers up at 0 and the gate stays shut
+       through the reset, so the heap sizes never clear and the first batch streams stale entries.
+     - serious
+     - Every clock gate's enable is forced on while its domain is in reset, and the minimum reset length counts the
+       gate's latency.
+     - ``test=reset_min`` and ``test=resets`` on the synthesized netlist from random and all-ones starts, with every
+       unit idle.
+   * - R5
+     - The sink holds ``m_axis_tready`` low from batch n's first output beat. Batch n frees its heaps, a short batch
+       n+1 arrives, and its passes rewrite the token table and the slots from 0, so batch n's early tokens carry batch
+       n+1's data.
+     - serious
+     - The token table and slot memory belong to one batch at a time. Batch n+1's first count pass waits for batch
+       n's last accepted output beat.
+     - ``test=backpressure``: back-to-back batches with long output stalls and a short second batch.
+       ``test=edges``: a batch whose kept tokens all fall in the last slice.
+   * - R6
+     - Batch A (1,024 tokens, epoch 0) leaves token 900 with expert 3. Batch B (100 tokens) never touches word 900.
+       Batch C (epoch 0 again) finds the word current, keeps expert 3 and shifts every later offset.
+     - serious
+     - Every batch runs the offset pass over all eight slices and writes back every word with the current epoch.
+     - ``test=epoch``: batches of 1,024, 100 and 1,024 tokens.
+   * - R7
+     - EXPERT_BASE is written during batch n. Batch n+1's first beat arrives while slice 7 of batch n streams, and the
+       new base relabels batch n's last tokens. BATCH_CYCLES and the epoch are overwritten the same way.
+     - minor
+     - Each batch latches its configuration at its first beat and carries it, its epoch and its stamp to the end.
+     - ``test=registers``: EXPERT_BASE and CAPACITY written during an overlap, both batches checked.
+   * - R8
+     - Six banks with 32-entry queues. A six-expert bank (experts 10 to 15) needs 30 entries for 9 beats of
+       survivors, so ready falls at a fill of 2, and the cycle model puts the batch at up to 12,083 cycles, over the
+       six-bank limit of 12,000.
+     - serious at six banks
+     - Queue depth is the headroom plus 12 working entries, 32 at eight banks and 42 at six and seven.
+     - The cycle model at 6, 7 and 8 banks: largest fill 30 of 32 and 39 of 42, worst batch 8,990 cycles at eight
+       banks and 10,823 at six. ``test=workload`` measures ``batch_cycles`` at eight banks.
+   * - R9
+     - The slot memory lies turned, so its M4 supply stripes run parallel to the vertical M9 straps. No via joins
+       them, and the grid check fails the macro's supply pins.
+     - minor
+     - M8 straps across the macro's 20.33 um height, joined to its stripes by via stacks.
+     - The sign-off grid and IR checks on the first routed layout, and the layout picture.
+   * - S1
+     - C = 63. Expert 0 holds 62 entries whose lowest is 5.0. Token 62 scores 1.0 and is appended, so the heap
+       reaches 63 entries while the new entry still sifts up from level 5. A full bit published at the append leaves
+       the shadow at 5.0, and a later token scoring 3.0 is dropped, although it beats the settled root of 1.0.
+     - serious
+     - The full bit is set only once the C-th entry's sift-up has finished, in the same update as the settled root,
+       and no root from the middle of an insertion is published.
+     - ``test=filter``: the same case with the input held idle after each token, swept over the idle length so that
+       a later token reaches the filter during the sift-up. The model's directed case
+       ``tests/cases/full_bit_sift_up.case``. Random batches never reach this window.
+
+What has been run
+-----------------
+
+Only the cycle model has been run so far. It passes its read checks (R1) and kept-entry checks on random batches at
+6, 7 and 8 banks, reproduces R8 with the original six-bank queue and fails as it should, and passes the S1 case, which
+a copy of the model with the full bit published at the append fails.
+
+None of the ``test=...`` runs has been run, because the RTL and the testbench are still being written, and the test
+names will be aligned with the testbench's own when it lands. R9 has no check yet, because the routed layout does not
+exist yet.
