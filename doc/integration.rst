@@ -2,10 +2,9 @@ Rosetown-ECR integration notes
 ==============================
 
 Rosetown-ECR (``rosetown_ecr``) is delivered as one hard block for ASAP7 on the restricted cell list. The chip places
-four of them, one per compute cluster, each abutting on its north edge the neighbour that sends its scores and takes its
-lists.
-The ports, formats, registers and reset behaviour are specified in the Rosetown-ECR interface, and the block's own
-design in the Rosetown-ECR plan. These notes collect what the chip needs around the block.
+four of them, one per compute cluster, each abutting on its north edge the neighbour that sends its scores and takes
+its lists. The ports, formats, registers and reset behaviour are specified in the Rosetown-ECR interface, and the
+block's own design in the Rosetown-ECR plan. These notes collect what the chip needs around the block.
 
 Clocks and resets
 -----------------

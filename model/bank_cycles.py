@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle model of the bank phase of Rosetown-ECR, for random 1,024-token batches."""
+"""Cycle model of the heap bank phase of Rosetown-ECR."""
 
 import argparse
 import random
@@ -22,10 +22,6 @@ BATCH_LIMIT = {8: 10000, 6: 12000}
 
 
 # Sizes as in the RTL package
-
-def experts_per_bank(banks):
-    return (EXPERTS + banks - 1) // banks
-
 
 def bank_first_expert(banks, bank):
     return (bank * EXPERTS) // banks
@@ -184,7 +180,6 @@ class Bank:
         self.stall_cycles = 0
         self.inserted = 0
         self.dropped = 0
-        self.published = [(0, 0, False)] * self.count
         self.history = [[(0, 0, False)] for _ in range(self.count)]
 
     def shadow(self, local, cycle):
