@@ -400,18 +400,18 @@ more than about 5% short.
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the registers.
+Port budgets count from the mean clock arrival at the registers. The stream inputs are ``s_axis_tdata``,
+``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``, and the stream outputs are ``m_axis_tdata``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``s_axis_tready``.
 
-=========================================================== ========== =========== =============
-Ports                                                       Outside    Uncertainty Left inside
-=========================================================== ========== =========== =============
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,       530 ps     35 ps       611 ps
-``m_axis_tready`` (inputs)
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,       470 ps     35 ps       671 ps
-``s_axis_tready`` (outputs)
-``reg_*``, either way                                       2.5 ns     150 ps      2.35 ns
-``scan_*`` in ``shift``, either way                         4.0 ns                 about 6 ns
-=========================================================== ========== =========== =============
+=============================== ========== ============= =============
+Ports                           Outside    Uncertainty   Left inside
+=============================== ========== ============= =============
+stream inputs                   530 ps     35 ps         611 ps
+stream outputs                  470 ps     35 ps         671 ps
+register port, either way       2.5 ns     150 ps        2.35 ns
+scan ports in shift, either way 4.0 ns     35 or 150 ps  about 6 ns
+=============================== ========== ============= =============
 
 Every stream port is registered within about 20 um of its pin. The only logic between a stream register and its pin is
 the reset gate on ``s_axis_tready`` and ``m_axis_tvalid``. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs see
@@ -429,6 +429,10 @@ bits as the filter section requires. It checks every heap read against a referen
 with its best C entries, and stops on a queue fill above the depth. The rest of the budget is the count and offset of
 the first slice (about 200 cycles), the slot memory (one write and one read for each of the 32 x 63 = 2,016 entries),
 and about 100 cycles of pipeline latency.
+
+The model makes two assumptions about the schedule, which the RTL must match, or the model must change with it. The next
+insertion starts in the cycle after the last step of the previous one, and the root check of a full heap shares its
+cycle with the level-1 read.
 
 .. code-block:: console
 
@@ -516,8 +520,8 @@ AND of their register with the inverted ``rst`` of their domain, so they fall wi
 ================================= ============================================ ============================================
 Item                              Core reset                                   Register-port reset
 ================================= ============================================ ============================================
-``s_axis_tready``,                low at once, held low through the sweep      not affected
-``m_axis_tvalid``
+stream ready and valid            low at once, ready held low through the      not affected
+                                  sweep
 ``reg_ack``                       not gated, a new request waits because       low at once
                                   ``xfer_ack`` stays low
 queues, heaps, batches            sizes, valids and counters cleared, the      not affected
