@@ -430,9 +430,9 @@ with its best C entries, and stops on a queue fill above the depth. The rest of 
 the first slice (about 200 cycles), the slot memory (one write and one read for each of the 32 x 63 = 2,016 entries),
 and about 100 cycles of pipeline latency.
 
-The model makes two assumptions about the schedule, which the RTL must match, or the model must change with it. The next
-insertion starts in the cycle after the last step of the previous one, and the root check of a full heap shares its
-cycle with the level-1 read.
+The model makes two assumptions about the schedule, which the RTL must match, or the model must change with it. The
+next insertion starts in the cycle after the last step of the previous one, and the root check of a full heap shares
+its cycle with the level-1 read.
 
 .. code-block:: console
 
