@@ -86,6 +86,7 @@ module ingress
 
   logic [CAP_W-1:0]           capacity_q;
   logic [GLOBAL_EXPERT_W-1:0] expert_base_q;
+  logic [31:0]                cycle_q;
 
   // Pin handshake
   assign final_slot = half_q & (&token_q);
@@ -240,8 +241,8 @@ module ingress
   end
 
   // Batch settings
-  // We latch one cycle after the pin handshake to keep the pins off these enables. The settings come
-  // from copies one cycle old and the stamp takes cycle_now minus one, so both read as at the handshake.
+  // We latch one cycle after the pin handshake to keep the pins off these enables. The settings and
+  // the stamp come from copies one cycle old, so they read as at the handshake edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       capacity_q <= CAP_W'(CAP_MAX);
@@ -252,6 +253,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     expert_base_q <= cfg_expert_base;
+    cycle_q <= cycle_now;
   end
 
   always_ff @(posedge clk) begin
@@ -265,7 +267,7 @@ module ingress
   always_ff @(posedge clk) begin
     if (in_valid_q & in_first_q) begin
       batch_expert_base <= expert_base_q;
-      batch_stamp <= cycle_now - 32'd1;
+      batch_stamp <= cycle_q;
     end
   end
 
