@@ -97,11 +97,12 @@ module reg_port
     end
   end
 
-  // Requests need reg_req seen low since the last acknowledge or reset. A request still held through
-  // our reset is therefore not carried out a second time; its requester has to repeat it.
+  // A request needs reg_req seen low since the last acknowledge. We leave reset armed because our reset
+  // ends two edges after the pin, and a requester that raised reg_req in that window would otherwise
+  // wait forever. A request held through the reset is then carried out once more.
   always_ff @(posedge clk) begin
     if (rst) begin
-      armed_q <= 1'b0;
+      armed_q <= 1'b1;
     end else if (done) begin
       armed_q <= 1'b0;
     end else if (!reg_req) begin
