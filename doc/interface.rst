@@ -194,8 +194,9 @@ A register-port reset does the following:
 
 * ``reg_ack`` falls at once and stays low during the reset.
 * A request in progress is dropped. Its write may or may not have been carried out in ``clk_core``, and no
-  ``reg_ack`` is given for it. The requester must repeat it.
-* After release the port waits until the core side of the handshake is idle before it takes a new request.
+  ``reg_ack`` is given for it during the reset.
+* After release the port waits until the core side of the handshake is idle, then takes ``reg_req`` as a new
+  request. A request held high through the reset is therefore carried out again and acknowledged once.
 * Stream traffic and the registers are not affected.
 
 When both resets are asserted together the design ends in the same state as after each alone, and the first access
