@@ -1,4 +1,6 @@
-// Insertion queue of one heap bank, several writes and one read a cycle
+// Insertion queue of one heap bank, several writes and one read a cycle. Queue place p sits in column p mod SLOTS
+// and row p div SLOTS, so a beat's survivors land in distinct columns and each column takes at most one of them.
+// Every row of a column has its own clock gate in place of a load mux on each flop.
 module bank_queue #(
   parameter int SLOTS = 4,
   parameter int LOCAL_SLOTS = 4,
@@ -6,92 +8,133 @@ module bank_queue #(
   parameter int HEADROOM = 20,
   parameter int LOCAL_EXPERT_W = 2
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                in_valid,
-  input  logic [SLOTS-1:0]    in_slot_valid,
-  input  logic [SLOTS*16-1:0] in_slot_score,
-  input  logic [9:0]          in_token,
-  input  logic                pop,
-  output logic                head_valid,
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      test_en,
+  input  logic                      in_valid,
+  input  logic [SLOTS-1:0]          in_slot_valid,
+  input  logic [SLOTS*16-1:0]       in_slot_score,
+  input  logic [9:0]                in_token,
+  input  logic                      pop,
+  output logic                      head_valid,
   output logic [LOCAL_EXPERT_W-1:0] head_expert,
-  output logic [15:0]         head_score,
-  output logic [9:0]          head_token,
-  output logic                room
+  output logic [15:0]               head_score,
+  output logic [9:0]                head_token,
+  output logic                      room
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int ROWS = (DEPTH + SLOTS - 1) / SLOTS;
+  localparam int ROW_W = (ROWS > 1) ? $clog2(ROWS) : 1;
+  localparam int COLUMN_W = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+  localparam int COUNT_W = $clog2(SLOTS + 1);
   localparam int FILL_W = $clog2(DEPTH + 1);
   localparam int ENTRY_W = LOCAL_EXPERT_W + 26;
 
-  logic [ENTRY_W-1:0]   entries [DEPTH];
-  logic [DEPTH-1:0]     write_place;
-  logic [POINTER_W-1:0] read_pointer;
-  logic [FILL_W-1:0]    fill;
+  logic [ROW_W-1:0]    write_row;
+  logic [COLUMN_W-1:0] write_column;
+  logic [ROW_W-1:0]    read_row;
+  logic [COLUMN_W-1:0] read_column;
+  logic [FILL_W-1:0]   fill;
 
-  logic [SLOTS-1:0]     slot_write;
-  logic [SLOTS-1:0]     packed_valid;
-  logic [ENTRY_W-1:0]   packed_entry [SLOTS];
-  logic [POINTER_W:0]   write_count;
-  logic [FILL_W-1:0]    fill_next;
+  logic [SLOTS-1:0]    slot_write;
+  logic [COUNT_W-1:0]  write_count;
+  logic [SLOTS-1:0]    column_write;
+  logic [ENTRY_W-1:0]  column_entry [SLOTS];
+  logic [ROW_W-1:0]    column_row [SLOTS];
+  logic [ROW_W-1:0]    next_write_row;
+  logic [FILL_W-1:0]   fill_next;
 
-  // Pack the valid slots to the front, in slot order
+  function automatic logic [ROW_W-1:0] row_after(input logic [ROW_W-1:0] row);
+    return (row == ROW_W'(ROWS - 1)) ? '0 : row + 1'b1;
+  endfunction
+
+  // Steer each survivor to its column, in slot order from the write column
   always_comb begin
+    logic [COLUMN_W:0] target;
     write_count = '0;
-    packed_valid = '0;
-    for (int c = 0; c < SLOTS; c++) begin
-      packed_entry[c] = '0;
+    column_write = '0;
+    for (int q = 0; q < SLOTS; q++) begin
+      column_entry[q] = '0;
     end
     for (int k = 0; k < SLOTS; k++) begin
       slot_write[k] = in_valid && in_slot_valid[k] && (k < LOCAL_SLOTS);
-      for (int c = 0; c < SLOTS; c++) begin
-        if (slot_write[k] && write_count == (POINTER_W + 1)'(c)) begin
-          packed_valid[c] = 1'b1;
-          packed_entry[c] = {LOCAL_EXPERT_W'(k), in_slot_score[16*k +: 16], in_token};
+      target = (COLUMN_W + 1)'(write_column) + (COLUMN_W + 1)'(write_count);
+      if (target >= (COLUMN_W + 1)'(SLOTS)) begin
+        target = target - (COLUMN_W + 1)'(SLOTS);
+      end
+      // At most one slot lands in a column, so the entries are simply ORed together
+      for (int q = 0; q < SLOTS; q++) begin
+        if (slot_write[k] && target == (COLUMN_W + 1)'(q)) begin
+          column_write[q] = 1'b1;
+          column_entry[q] = column_entry[q] | {LOCAL_EXPERT_W'(k), in_slot_score[16*k +: 16], 10'd0};
         end
       end
-      write_count = write_count + (POINTER_W + 1)'(slot_write[k]);
+      write_count = write_count + COUNT_W'(slot_write[k]);
+    end
+    for (int q = 0; q < SLOTS; q++) begin
+      column_entry[q][9:0] = in_token;
     end
   end
 
-  // Entry j takes packed entry c when the write pointer sits c places before it. The pointer is one-hot so that
-  // the select comes straight from flops and the input path is only the packing.
-  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < SLOTS; c++) begin
-        if (packed_valid[c] && write_place[(j - c + DEPTH) % DEPTH]) begin
-          entries[j] <= packed_entry[c];
-        end
+  // Columns behind the write column have wrapped into the next row
+  assign next_write_row = row_after(write_row);
+
+  always_comb begin
+    for (int q = 0; q < SLOTS; q++) begin
+      column_row[q] = (COLUMN_W'(q) < write_column) ? next_write_row : write_row;
+    end
+  end
+
+  // Storage
+  logic [ENTRY_W-1:0] stored [ROWS][SLOTS];
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar q = 0; q < SLOTS; q++) begin : g_column
+      logic               place_clk;
+      logic [ENTRY_W-1:0] entry;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (column_write[q] && column_row[q] == ROW_W'(r)),
+        .test_enable (test_en),
+        .gated_clk   (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        entry <= column_entry[q];
       end
+
+      assign stored[r][q] = entry;
     end
   end
 
   // Pointers and fill
-  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] place, input logic [POINTER_W:0] step);
-    logic [DEPTH-1:0] result;
-    result = place;
-    for (int c = 1; c <= SLOTS; c++) begin
-      if (step == (POINTER_W + 1)'(c)) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          result[i] = place[(i - c + DEPTH) % DEPTH];
-        end
-      end
-    end
-    return result;
-  endfunction
-
   assign fill_next = fill + FILL_W'(write_count) - FILL_W'(pop);
 
   always_ff @(posedge clk) begin
+    logic [COLUMN_W:0] column_sum;
+    column_sum = (COLUMN_W + 1)'(write_column) + (COLUMN_W + 1)'(write_count);
     if (rst) begin
-      write_place <= DEPTH'(1);
-      read_pointer <= '0;
+      write_row <= '0;
+      write_column <= '0;
+      read_row <= '0;
+      read_column <= '0;
       fill <= '0;
       room <= 1'b1;
     end else begin
-      write_place <= rotate(write_place, write_count);
+      if (column_sum >= (COLUMN_W + 1)'(SLOTS)) begin
+        write_row <= next_write_row;
+        write_column <= COLUMN_W'(column_sum - (COLUMN_W + 1)'(SLOTS));
+      end else begin
+        write_column <= COLUMN_W'(column_sum);
+      end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        if (read_column == COLUMN_W'(SLOTS - 1)) begin
+          read_column <= '0;
+          read_row <= row_after(read_row);
+        end else begin
+          read_column <= read_column + 1'b1;
+        end
       end
       fill <= fill_next;
       room <= (fill_next <= FILL_W'(DEPTH - HEADROOM));
@@ -100,6 +143,6 @@ module bank_queue #(
 
   // Head
   assign head_valid = fill != '0;
-  assign {head_expert, head_score, head_token} = entries[read_pointer];
+  assign {head_expert, head_score, head_token} = stored[read_row][read_column];
 
 endmodule

@@ -75,6 +75,7 @@ module heap_bank
   ) u_queue (
     .clk           (bank_clk),
     .rst           (rst),
+    .test_en       (test_en),
     .in_valid      (in_valid),
     .in_slot_valid (in_slot_valid),
     .in_slot_score (in_slot_score),
@@ -94,6 +95,7 @@ module heap_bank
   ) u_engine (
     .clk               (bank_clk),
     .rst               (rst),
+    .test_en           (test_en),
     .capacity          (capacity),
     .head_valid        (head_valid),
     .head_expert       (head_expert),

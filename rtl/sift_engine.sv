@@ -12,6 +12,7 @@ module sift_engine
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_en,
   input  logic [5:0]                 capacity,
 
   input  logic                       head_valid,
@@ -387,20 +388,15 @@ module sift_engine
       logic       pending_new;
       logic       pending_left;
       logic       pending_right;
-      logic       pending_port;
       logic       buffer_new;
       logic       buffer_left;
       logic       buffer_right;
-      logic       buffer_port;
       logic       hit_active;
       logic       hit_new;
-      logic       hit_port;
 
       pending_address = (active_level[0] == 1'(m)) ? level_address : below_address;
       pending_new = pending_address == new_address[m];
-      pending_port = pending_address == port_step;
       buffer_new = buffer_valid[m] && buffer_address[m] == new_address[m];
-      buffer_port = buffer_valid[m] && buffer_address[m] == port_step;
       if (active_down) begin
         pending_left = pending_address == active_left_address;
         pending_right = pending_address == active_right_address;
@@ -416,19 +412,18 @@ module sift_engine
       if (step_write[m]) begin
         hit_new = pending_new;
         hit_active = right_worse ? pending_right : pending_left;
-        hit_port = pending_port;
       end else begin
         hit_new = buffer_new;
         hit_active = right_worse ? buffer_right : buffer_left;
-        hit_port = buffer_port;
       end
 
+      // The read port works only on a drained, idle engine and its data skips the bypass, so it never hits
       if (start_sift && new_read[m]) begin
         hit_next[m] = hit_new;
       end else if (active_read && active_level[0] == 1'(m)) begin
         hit_next[m] = hit_active;
       end else begin
-        hit_next[m] = port_read && hit_port;
+        hit_next[m] = 1'b0;
       end
     end
   end
@@ -486,14 +481,18 @@ module sift_engine
         active_level <= level_below;
         active_position <= {active_position[3:0], right_worse};
         active_index <= 6'(left_child) + 6'(right_worse);
-        active_pair <= children;
       end else begin
         active_level <= active_level - 3'd1;
         active_position <= active_position >> 1;
         active_index <= (active_index - 6'd1) >> 1;
-        active_pair <= parent_pair;
       end
     end
+  end
+
+  // A step only uses the pair read by the step before it in the same insertion, and a first step ignores it, so we
+  // load it every cycle rather than hold it.
+  always_ff @(posedge clk) begin
+    active_pair <= children;
   end
 
   // Roots and sizes
@@ -540,11 +539,18 @@ module sift_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < EXPERT_SLOTS; e++) begin
-      if (publish[e]) begin
-        published_key[e] <= score_key(root_entry[e][25:10]);
-      end
+  for (genvar e = 0; e < EXPERT_SLOTS; e++) begin : g_published
+    logic publish_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (publish[e]),
+      .test_enable (test_en),
+      .gated_clk   (publish_clk)
+    );
+
+    always_ff @(posedge publish_clk) begin
+      published_key[e] <= score_key(root_entry[e][25:10]);
     end
   end
 
