@@ -1,0 +1,25 @@
+# Port buffers, electrical repair and detailed placement
+
+source flow/settings.tcl
+read_views SS
+read_db $out_dir/3_2_global.odb
+read_constraints
+set block [ord::get_db_block]
+
+set_routing_layers -signal $routing_layers
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+# Inputs held by case analysis get no port buffer from buffer_ports, so scan_en and scan_mode get one here
+foreach port {scan_en scan_mode} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# scan_en reaches every scan flop, and the repair builds its buffer tree
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/3_3_place.odb
+write_def $out_dir/3_3_place.def

@@ -1,0 +1,357 @@
+# Holds the placed design and the flow settings to the floorplan and scan targets
+
+source flow/settings.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out_dir/3_3_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set failures 0
+
+proc result {ok text} {
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / $::dbu}]
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die [$block getDieArea]
+
+# Outline and utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![string match *FILLER* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set ratio [expr {$core_width / $core_height}]
+result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
+    [format "core %.3f x %.3f um, ratio %.3f against %.2f, north edge the long one" $core_width $core_height $ratio $aspect_ratio]
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+result [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.04}] \
+    [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2), started at %.0f%%" \
+        [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]]
+
+# Macros on the placement grid, inside the core, with channels of zero or at least the tap width
+set site_width 0.054
+set row_height 0.270
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] - $core_left) / $site_width}]
+    set y [expr {([um [$box yMin]] - $core_bottom) / $row_height}]
+    result [expr {abs($x - round($x)) < 1e-3 && abs($y - round($y)) < 1e-3 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+        "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is fixed on the placement grid"
+}
+set channels {}
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+        set b [$second getBBox]
+        set gap_x [um [expr {[$b xMin] - [$a xMax]}]]
+        set gap_y [um [expr {[$b yMin] - [$a yMax]}]]
+        set overlap_y [expr {min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
+        set overlap_x [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])}]
+        if {$overlap_y && $gap_x >= 0 && $gap_x < $macro_channel - 1e-6 && $gap_x > 1e-6} {
+            result 0 "channel of $gap_x um between [$first getName] and [$second getName]"
+        }
+        if {$overlap_x && $gap_y >= 0 && $gap_y < $macro_channel - 1e-6 && $gap_y > 1e-6} {
+            result 0 "channel of $gap_y um between [$first getName] and [$second getName]"
+        }
+        if {$overlap_y && $gap_x >= $macro_channel && $gap_x < 3 * $macro_channel} {
+            lappend channels [list upright [um [$a xMax]] [um [expr {max([$a yMin], [$b yMin])}]] [um [$b xMin]] [um [expr {min([$a yMax], [$b yMax])}]]]
+        }
+        if {$overlap_x && $gap_y >= $macro_channel && $gap_y < 3 * $macro_channel} {
+            lappend channels [list across [um [expr {max([$a xMin], [$b xMin])}]] [um [$a yMax]] [um [expr {min([$a xMax], [$b xMax])}]] [um [$b yMin]]]
+        }
+    }
+}
+result 1 "no channel between macros under $macro_channel um"
+
+# Keep-outs at the mouths of every narrow channel
+set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+proc covered {x y} {
+    foreach box $::blockages {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 - 1e-6 && $x <= $x2 + 1e-6 && $y >= $y1 - 1e-6 && $y <= $y2 + 1e-6} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach channel $channels {
+    lassign $channel direction x1 y1 x2 y2
+    set across_x [expr {($x1 + $x2) / 2}]
+    set across_y [expr {($y1 + $y2) / 2}]
+    if {$direction eq "upright"} {
+        set ends [list [list $across_x [expr {$y1 + 0.5}]] [list $across_x [expr {$y2 - 0.5}]]]
+    } else {
+        set ends [list [list [expr {$x1 + 0.5}] $across_y] [list [expr {$x2 - 0.5}] $across_y]]
+    }
+    foreach end $ends {
+        result [covered {*}$end] [format "keep-out at the mouth (%.2f, %.2f) of the channel %s" {*}$end [lrange $channel 1 end]]
+    }
+}
+
+# Macros face their logic
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set dx [expr {$x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) > abs($dy)} {
+        return [expr {$dx < 0 ? "west" : "east"}]
+    }
+    return [expr {$dy < 0 ? "south" : "north"}]
+}
+set banks {}
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set side [pin_side $inst]
+    set box [$inst getBBox]
+    switch -- $master {
+        fakeram7_2048x39 {
+            result [expr {$side eq "north" && abs([um [$box yMin]] - $core_bottom) < 1e-6}] \
+                "slot memory [$inst getName] on the south edge, pins $side (north wanted)"
+        }
+        fakeram_256x64 {
+            result [expr {$side eq "south" && [um [$box yMax]] < $core_bottom + $core_height / 2}] \
+                "token table [$inst getName] in the south band, pins $side (south wanted, towards the inversion logic)"
+        }
+        fakeram7_128x64 {
+            if {![regexp {^g_bank\\?\[([0-9]+)\\?\]\.} [$inst getName] -> bank]} {
+                result 0 "heap macro [$inst getName] outside a bank"
+                continue
+            }
+            dict lappend banks $bank [list [um [$box xMin]] [um [$box yMin]] $side [$inst getName]]
+        }
+        default {
+            result 0 "unexpected macro [$inst getName] ($master)"
+        }
+    }
+}
+set columns [expr {[dict size $banks] / 2}]
+dict for {bank pair} $banks {
+    set pair [lsort -real -index 0 $pair]
+    lassign [lindex $pair 0] west_x west_y west_side west_name
+    lassign [lindex $pair 1] east_x east_y east_side east_name
+    set column [expr {int(($west_x - $core_left) / ($core_width / $columns))}]
+    set upper [expr {$bank < $columns}]
+    set partner [expr {$upper ? $bank + $columns : $bank - $columns}]
+    set partner_y [lindex [lindex [dict get $banks $partner] 0] 1]
+    result [expr {[llength $pair] == 2 && $west_side eq "east" && $east_side eq "west" && $column == $bank % $columns
+                  && ($upper ? $west_y > $partner_y : $west_y < $partner_y)}] \
+        "bank $bank in column $column, [expr {$upper ? "above" : "below"}] bank $partner, macros facing each other ($west_side, $east_side)"
+}
+
+# Pins on their edges, in the order of the pin file
+set expected {north {} west {}}
+set channel [open $pin_order_file r]
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line edge port first last
+    if {$first eq ""} {
+        dict lappend expected $edge $port
+        continue
+    }
+    set step [expr {$last >= $first ? 1 : -1}]
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        dict lappend expected $edge "$port\[$bit\]"
+    }
+}
+close $channel
+dict for {edge names} $expected {
+    set previous ""
+    set misplaced {}
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+            lappend misplaced "$name (missing)"
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$edge eq "north"} {
+            set on_edge [expr {[$box yMax] == [$die yMax]}]
+            set along $x
+        } else {
+            set on_edge [expr {[$box xMin] == [$die xMin]}]
+            set along [expr {-$y}]
+        }
+        if {!$on_edge || ($previous ne "" && $along <= $previous)} {
+            lappend misplaced $name
+        }
+        set previous $along
+    }
+    result [expr {[llength $misplaced] == 0}] \
+        "[llength $names] pins on the $edge edge in order[expr {[llength $misplaced] ? ", not: [lrange $misplaced 0 4]" : ""}]"
+}
+
+# Scan chains: one domain each, every scan flop once, no end on a synchronizer's first stage
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "(none)"
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return "(through [[$driver getMaster] getName])"
+        }
+        set net [$input getNet]
+    }
+    return "(too deep)"
+}
+
+# Next scan flop or port after a net, searched through the buffers and inverter pairs that repair put in
+proc chain_successor {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 64} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL" && ![dict exists $seen $next]} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+set visited {}
+set chain_count [expr {$core_chain_count + 1}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wanted [expr {$chain == $reg_chain ? "clk_reg" : "clk_core"}]
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    set length 0
+    set domains {}
+    set last ""
+    set end ""
+    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+        set next [chain_successor $net]
+        if {$next eq ""} {
+            break
+        }
+        if {[string match *dbBTerm* $next]} {
+            set end [$next getName]
+            break
+        }
+        dict set domains [clock_port $next] 1
+        dict set visited [$next getName] 1
+        set last [$next getName]
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    result [expr {$end eq "scan_out\[$chain\]" && [dict keys $domains] eq [list $wanted] && ![string match $sync_first_stage $last]}] \
+        "chain $chain: $length flops from scan_in\[$chain\] to [expr {$end eq "" ? "nothing" : $end}], clocks [dict keys $domains] ($wanted wanted), last [expr {$last eq "" ? "none" : $last}]"
+}
+set unchained [lmap name $scan_flops {expr {[dict exists $visited $name] ? [continue] : $name}}]
+result [expr {[llength $unchained] == 0 && [llength $scan_flops] > 0}] \
+    "[dict size $visited] of [llength $scan_flops] scan flops on a chain[expr {[llength $unchained] ? ", not: [lrange $unchained 0 2]" : ""}]"
+set plain [lmap inst [$block getInsts] {expr {[regexp {^DFF(HQN|HQ|LQN|LQ)x} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+result [expr {[llength $plain] == 0}] "no flop without scan but the reset synchronizers'[expr {[llength $plain] ? ", found [lrange $plain 0 2]" : ""}]"
+
+# Routing layers: signals up to M7, supply straps on M8 and M9 only, supply pins on M9
+lassign [split $routing_layers -] low_layer high_layer
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+result [expr {[[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel] <= $top_level}] "signal layers $routing_layers stay at or below M7"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            # Via stacks leave short landing pads on the layers between, which are no straps
+            if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 2.0 * $dbu} {
+                dict set supply_layers [[$wire getTechLayer] getName] 1
+            }
+        }
+    }
+}
+result [expr {[lsort [dict keys $supply_layers]] eq {M1 M2 M8 M9}}] "supply straps and rails on [lsort [dict keys $supply_layers]] (M1 M2 M8 M9 wanted)"
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict set pin_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+result [expr {[dict keys $pin_layers] eq {M9}}] "supply pins on [dict keys $pin_layers] (M9 wanted)"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

@@ -1,0 +1,32 @@
+# Floorplan check input with known faults: the slot memory turned so that its pins face south, and two
+# north pins swapped out of order
+
+source flow/settings.tcl
+read_db $out_dir/3_3_place.odb
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set first [lindex [[$block findBTerm {m_axis_tdata[0]}] getBPins] 0]
+set second [lindex [[$block findBTerm {m_axis_tdata[31]}] getBPins] 0]
+set first_box [$first getBBox]
+set second_box [$second getBBox]
+set shift [expr {[$second_box xMin] - [$first_box xMin]}]
+foreach box [$first getBoxes] {
+    set layer [$box getTechLayer]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $first $layer [expr {[$first_box xMin] + $shift}] [$first_box yMin] [expr {[$first_box xMax] + $shift}] [$first_box yMax]
+}
+foreach box [$second getBoxes] {
+    set layer [$box getTechLayer]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $second $layer [expr {[$second_box xMin] - $shift}] [$second_box yMin] [expr {[$second_box xMax] - $shift}] [$second_box yMax]
+}
+
+write_db $out_dir/bad_floorplan.odb
