@@ -31,7 +31,8 @@ set_dont_touch [get_cells -hierarchical u_icg]
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/rosetown_ecr.sdc
 
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
 report_checks -path_count 5 > $out_dir/synth_timing.rpt

@@ -8,3 +8,9 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 SIM = poppy
 EQUIV = eqcheck
+
+# Pictures: the router draws none, so the open layout viewer does
+VIEWER = openroad -exit -no_init -no_splash
+
+EQUIV_RUN = tools/equiv.sh
+EQUIV_FILES = tools/equiv.sh tools/equiv_job.yaml
