@@ -216,6 +216,8 @@ foreach first $placed_macros {
 source flow/pins.tcl
 source flow/pdn.tcl
 source flow/scan_insert.tcl
+set supply_grid_check 1
+source flow/check_supply.tcl
 
 write_db $out_dir/2_floorplan.odb
 write_def $out_dir/2_floorplan.def

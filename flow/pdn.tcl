@@ -9,12 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# The core's M8 straps are left out: the rails run under them, so they would cut the rails' via stacks to M9.
-# M8 carries the turned macros' grid instead.
+# Each M8 strap lies midway between two rails, clear of the via stacks that join both rails to M9. A wider
+# strap over a rail would block that rail's stacks along the whole row, since both run east-west.
+add_pdn_stripe -grid core -layer M8 -width $core_m8_width -pitch $core_m8_pitch \
+    -spacing [expr {$core_m8_pitch / 2 - $core_m8_width}] -offset [expr {$core_m8_pitch + $row_height / 2}] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 # Cuts at 0.114 um keep V6 and V8 within the deck's spacing; the tool's default arrays are denser.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Upright macros: their M4 stripes run east-west, under the M9 straps
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_row_halo -default

@@ -20,6 +20,8 @@ repair_design
 
 detailed_placement
 check_placement -verbose
+set supply_grid_check 1
+source flow/check_supply.tcl
 
 write_db $out_dir/3_3_place.odb
 write_def $out_dir/3_3_place.def

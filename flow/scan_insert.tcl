@@ -41,3 +41,6 @@ foreach inst [$block getInsts] {
         error "[$inst getName] is a plain flop after the scan swap"
     }
 }
+
+# The rebuilt flops come after the grid's global connection
+global_connect

@@ -33,11 +33,11 @@ proc read_physical_views {} {
     }
 }
 
-proc read_constraints {} {
+proc read_constraints {{sdc constraints/rosetown_ecr.sdc}} {
     if {![info exists ::SIGNOFF_MODE]} {
         set ::SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
     }
-    read_sdc constraints/rosetown_ecr.sdc
+    read_sdc $sdc
     source $::kit_dir/setRC.tcl
 }
 
@@ -64,6 +64,8 @@ set rail_width 0.018
 set strap_width 1.6
 set strap_pitch 10.0
 set turned_macro_strap_pitch 5.4
+set core_m8_width 0.12
+set core_m8_pitch 5.4
 
 # Scan
 set core_chain_count 7
