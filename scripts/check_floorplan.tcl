@@ -1,7 +1,7 @@
 # Holds the placed design and the flow settings to the floorplan and scan targets
 
 source flow/settings.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out_dir/3_3_place.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out_dir/3_2_global.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
@@ -60,6 +60,17 @@ foreach inst $macros {
     set y [expr {([um [$box yMin]] - $core_bottom) / $row_height}]
     result [expr {abs($x - round($x)) < 1e-3 && abs($y - round($y)) < 1e-3 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
         "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is fixed on the placement grid"
+    result [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+        "[$inst getName] inside the core"
+}
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+        set b [$second getBBox]
+        if {[$first getName] < [$second getName] && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            result 0 "[$first getName] overlaps [$second getName]"
+        }
+    }
 }
 set channels {}
 foreach first $macros {

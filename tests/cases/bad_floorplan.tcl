@@ -1,8 +1,8 @@
-# Floorplan check input with known faults: the slot memory turned so that its pins face south, and two
-# north pins swapped out of order
+# Floorplan check input with known faults: the slot memory turned so that its pins face south, a token
+# table moved onto its neighbour, and two north pins swapped out of order
 
 source flow/settings.tcl
-read_db $out_dir/3_3_place.odb
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out_dir/3_2_global.odb"}]
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -12,6 +12,13 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+set table [$block findInst {u_inversion.g_table\[0\].u_table.u_macro}]
+set neighbour [$block findInst {u_inversion.g_table\[1\].u_table.u_macro}]
+lassign [$neighbour getLocation] x y
+$table setPlacementStatus PLACED
+$table setLocation [expr {$x - 1080}] $y
+$table setPlacementStatus FIRM
 
 set first [lindex [[$block findBTerm {m_axis_tdata[0]}] getBPins] 0]
 set second [lindex [[$block findBTerm {m_axis_tdata[31]}] getBPins] 0]
