@@ -1,7 +1,9 @@
 // Inversion engine. We turn the settled heaps into per-token slot lists, one slice of 128 tokens at a time: a count
 // pass sets a bitmap bit per kept entry in the token table, an offset pass turns the bitmaps into counts and running
 // slot offsets, and a scatter pass writes each entry to offset plus its rank among the token's bits. One sweep of the
-// heaps serves the count pass of slice j and the scatter pass of slice j-1 at once, with offset passes in between.
+// heaps serves the count pass of slice j and the scatter pass of slice j-1. Each step read keeps only the entries of
+// those two slices, in a single step register that count picks drain into small per-macro queues and scatter picks
+// drain into the slot write path, and a new step may land beside entries that are still waiting.
 module inversion
   import rosetown_pkg::*;
 #(
@@ -39,14 +41,14 @@ module inversion
 );
 
   localparam int EPB = experts_per_bank(NUM_BANKS);
+  localparam int LOCAL_W = (EPB > 1) ? $clog2(EPB) : 1;
   localparam int STEPS = ODD_WORDS_PER_EXPERT * EPB;
-  localparam int ENTRIES = NUM_BANKS * 5;
-  localparam int FIFO_DEPTH = 5;
+  localparam int READS = STEPS + EPB;
+  localparam int STEP_W = $clog2(READS + 1);
+  localparam int ENTRIES = NUM_BANKS * 4;
+  localparam int HALF = ENTRIES / 2;
   localparam int MACROS = 4;
-  localparam int LANE_DEPTH = 4;
-
-  // Picks left in the working step when a read may go out behind a landed one
-  localparam int ROOM_PICKS = 4;
+  localparam int OUT_DEPTH = 3;
 
   typedef enum logic [2:0] {
     SWEEP,
@@ -60,17 +62,9 @@ module inversion
     return x & (~x + 1'b1);
   endfunction
 
-  function automatic logic at_most_one(input logic [ENTRIES-1:0] x);
-    return (x & (x - 1'b1)) == '0;
-  endfunction
-
-  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] x);
-    logic [5:0] sum;
-    sum = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      sum = sum + 6'(x[i]);
-    end
-    return sum;
+  // Reads past the last step fetch the roots again, for the place of entry 3
+  function automatic logic [6:0] step_of(input logic [STEP_W-1:0] read);
+    return (read >= STEP_W'(STEPS)) ? 7'(read - STEP_W'(STEPS)) : 7'(read);
   endfunction
 
   function automatic logic [5:0] popcount32(input logic [31:0] x);
@@ -112,84 +106,79 @@ module inversion
   logic [31:0] pend_stamp;
   logic        stream_owed;
   logic        start;
+  logic [NUM_BANKS-1:0] bank_done_q;
   logic [7:0]  sweep_addr;
   logic        sweep_done_q;
   logic        stream_batch_valid_q;
   logic        heap_release_q;
   logic        slice_valid_q;
-  logic [11:0] slice_end_q;
   logic        close_pending;
   logic [11:0] close_end;
   logic [10:0] run_offset;
   logic [6:0]  off_cnt;
-  logic [2:0]  off_pipe;
   logic        sweep_end;
   logic        offset_end;
   logic [3:0]  next_slice;
 
-  // Heap reads and step buffer
-  logic [6:0]  issue_step;
-  logic [6:0]  accept_step;
+  // Heap reads
+  logic [STEP_W-1:0] issue_step;
+  logic [STEP_W-1:0] accept_step;
+  logic        root_pass;
+  logic        in_flight;
+  logic        retry;
   logic        read_valid_q;
   logic [6:0]  read_step_q;
   logic        flight1_valid;
-  logic [6:0]  flight1_step;
   logic        flight2_valid;
-  logic [6:0]  flight2_step;
+  logic        read_in_order;
+  logic        flight1_in_order;
+  logic        flight2_in_order;
   logic        arrival;
-  logic        data_ok;
-  logic        any_new;
-  logic        step_free;
-  logic        to_work;
-  logic        to_land;
-  logic        move;
-  logic        drop;
-  logic        room;
-  logic [1:0]  in_flight;
-  logic [1:0]  occupancy;
   logic        count_en;
   logic        scatter_en;
   logic [2:0]  count_slice;
   logic [2:0]  scatter_slice;
 
-  logic [ENTRIES-1:0] count_mask;
-  logic [ENTRIES-1:0] scatter_mask;
+  // Step register
+  logic               step_collides;
+  logic               take;
+  logic [ENTRIES-1:0] place_valid;
+  logic [15:0]        place_score [ENTRIES];
+  logic [TOKEN_W-1:0] place_token [ENTRIES];
+  logic [LOCAL_W-1:0] place_expert [ENTRIES];
   logic [ENTRIES-1:0] count_new;
   logic [ENTRIES-1:0] scatter_new;
+  logic [ENTRIES-1:0] count_mask;
+  logic [ENTRIES-1:0] scatter_mask;
   logic [ENTRIES-1:0] count_picked;
   logic [ENTRIES-1:0] scatter_picked;
   logic [15:0]        step_score [ENTRIES];
   logic [6:0]         step_token [ENTRIES];
-  logic [2:0]         step_expert [ENTRIES];
+  logic [LOCAL_W-1:0] step_expert [ENTRIES];
   logic [4:0]         global_expert [ENTRIES];
 
-  logic               land_valid;
-  logic [ENTRIES-1:0] land_count_mask;
-  logic [ENTRIES-1:0] land_scatter_mask;
-  logic [15:0]        land_score [ENTRIES];
-  logic [6:0]         land_token [ENTRIES];
-  logic [2:0]         land_expert [ENTRIES];
+  // Count queues, one per half of the step register and token-table macro
+  logic [ENTRIES-1:0] half_elig [2];
+  logic [ENTRIES-1:0] half_hot [2];
+  logic [1:0]         half_go;
+  logic [1:0]         half_macro [2];
+  logic [4:0]         half_addr [2];
+  logic [4:0]         half_expert [2];
+  logic [1:0]         queue_fill [2][MACROS];
+  logic               queue_tail [2][MACROS];
+  logic               queue_head [2][MACROS];
+  logic [9:0]         queue_entry [2][MACROS][2];
+  logic               queue_pop [2][MACROS];
+  logic               queue_empty;
 
   // Count lanes, one per token-table macro
-  logic [ENTRIES-1:0] lane_mask [MACROS];
-  logic [ENTRIES-1:0] lane_hot [MACROS];
-  logic [MACROS-1:0]  lane_any;
-  logic [MACROS-1:0]  lane_room;
-  logic [MACROS-1:0]  lane_move;
   logic [MACROS-1:0]  lane_go;
-  logic [MACROS-1:0]  lane_done_after;
+  logic [MACROS-1:0]  lane_from_second;
+  logic [MACROS-1:0]  lane_turn;
   logic [MACROS-1:0]  lane_read_q;
   logic [MACROS-1:0]  lane_write_q;
-  logic [4:0]         lane_addr_d [MACROS];
-  logic [4:0]         lane_expert_d [MACROS];
   logic [4:0]         lane_addr_q [MACROS];
   logic [4:0]         lane_expert_q [MACROS];
-  logic [5:0]         lane_left [MACROS];
-  logic [4:0]         lane_queue_addr [MACROS][LANE_DEPTH];
-  logic [4:0]         lane_queue_expert [MACROS][LANE_DEPTH];
-  logic [1:0]         lane_head [MACROS];
-  logic [1:0]         lane_tail [MACROS];
-  logic [2:0]         lane_fill [MACROS];
   logic [MACROS-1:0]  scatter_takes;
 
   // Scatter pipeline
@@ -197,46 +186,33 @@ module inversion
   logic [ENTRIES-1:0] scatter_elig;
   logic [ENTRIES-1:0] scatter_hot;
   logic               scatter_go;
-  logic               scatter_done_after;
-  logic [5:0]         scatter_left;
-  logic [2:0]         out_count;
+  logic [1:0]         out_count;
 
-  logic [1:0]  pick_macro_d;
-  logic [4:0]  pick_addr_d;
   logic [6:0]  pick_token_d;
   logic [4:0]  pick_expert_d;
   logic [15:0] pick_score_d;
 
+  logic        pick_gclk;
   logic        read_stage_valid;
-  logic [1:0]  read_stage_macro;
-  logic [4:0]  read_stage_addr;
-  logic [9:0]  read_stage_token;
+  logic [6:0]  read_stage_token;
   logic [4:0]  read_stage_expert;
   logic [15:0] read_stage_score;
 
   logic        word_stage_valid;
-  logic [1:0]  word_stage_macro;
-  logic [9:0]  word_stage_token;
+  logic [6:0]  word_stage_token;
   logic [4:0]  word_stage_expert;
   logic [15:0] word_stage_score;
 
-  logic        rank_stage_valid;
-  logic [9:0]  rank_stage_token;
-  logic [4:0]  rank_stage_expert;
-  logic [15:0] rank_stage_score;
-  logic [31:0] rank_stage_bitmap;
-  logic [10:0] rank_stage_offset;
-
+  logic [31:0] word_bitmap;
+  logic [10:0] word_offset;
   logic [31:0] below_bits;
   logic [31:0] above_bits;
-  logic [10:0] slot_addr_d;
-  logic [31:0] slot_data_d;
+  logic [42:0] slot_entry_d;
 
-  logic [10:0] fifo_addr [FIFO_DEPTH];
-  logic [31:0] fifo_data [FIFO_DEPTH];
-  logic [2:0]  fifo_head;
-  logic [2:0]  fifo_tail;
-  logic [2:0]  fifo_fill;
+  logic [42:0] out_entry [OUT_DEPTH];
+  logic [1:0]  out_head;
+  logic [1:0]  out_tail;
+  logic [1:0]  out_fill;
   logic        slot_accept;
 
   // Token-table macros
@@ -248,22 +224,23 @@ module inversion
   logic [63:0] count_word [MACROS];
 
   // Offset pass
+  logic        off_low_read;
+  logic        off_high_read;
+  logic        off_low_write;
+  logic        off_high_write;
   logic [31:0] off_bitmap [MACROS];
   logic [5:0]  off_count [MACROS];
   logic [10:0] off_offset [MACROS];
-  logic        off_read;
-  logic [4:0]  off_write_group;
 
   // Sequencer
 
-  assign start = (phase == IDLE) & pend_valid & (&bank_done) & ~stream_owed;
+  assign start = (phase == IDLE) & pend_valid & (&bank_done_q) & ~stream_owed;
   assign next_slice = slice + 4'd1;
-  assign offset_end = (phase == OFFSET) & (off_cnt == 7'd65);
+  assign offset_end = (phase == OFFSET) & (off_cnt == 7'd64);
 
-  assign sweep_end = (phase == HEAP) & (accept_step == 7'(STEPS)) & (count_mask == '0) & (scatter_mask == '0)
-                     & ~land_valid & (lane_fill[0] == '0) & (lane_fill[1] == '0) & (lane_fill[2] == '0)
-                     & (lane_fill[3] == '0) & ~(|lane_read_q) & ~(|lane_write_q) & ~read_stage_valid
-                     & ~read_valid_q & ~flight1_valid & ~flight2_valid & ~close_pending;
+  assign sweep_end = (phase == HEAP) & (accept_step == STEP_W'(READS)) & (count_mask == '0) & (scatter_mask == '0)
+                     & queue_empty & ~(|lane_read_q) & ~(|lane_write_q) & ~read_stage_valid & ~in_flight
+                     & ~close_pending;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -353,20 +330,22 @@ module inversion
     if (phase == HEAP && sweep_end) begin
       close_end <= {1'b0, run_offset};
     end
-    if (close_pending & (out_count == '0)) begin
-      slice_end_q <= close_end;
-    end
-    if (off_pipe[1]) begin
-      run_offset <= run_offset + 11'(off_count[0]) + 11'(off_count[1]) + 11'(off_count[2]) + 11'(off_count[3]);
+    if (off_low_write) begin
+      run_offset <= run_offset + 11'(off_count[0]) + 11'(off_count[1]);
+    end else if (off_high_write) begin
+      run_offset <= run_offset + 11'(off_count[2]) + 11'(off_count[3]);
     end
   end
 
   // Pending batch and stream ownership
+  // A released bank still shows bank_done for a cycle, so we clear our copy on the release.
   always_ff @(posedge gclk) begin
     if (rst) begin
       pend_valid <= 1'b0;
       stream_owed <= 1'b0;
+      bank_done_q <= '0;
     end else begin
+      bank_done_q <= heap_release_q ? '0 : bank_done;
       if (batch_valid) begin
         pend_valid <= 1'b1;
       end else if (start) begin
@@ -396,49 +375,21 @@ module inversion
   assign stream_stamp = pend_stamp;
   assign heap_release = heap_release_q;
   assign slice_valid = slice_valid_q;
-  assign slice_slots_end = slice_end_q;
+  assign slice_slots_end = close_end;
   assign sweep_done = sweep_done_q;
   assign busy = pend_valid | (phase == HEAP) | (phase == OFFSET) | (phase == DRAIN);
 
-  // Heap read issue and arrival
-
+  // Heap read issue
+  // Steps are taken in order. A step that lands on entries still waiting in the step register is read again, and
+  // the reads already behind it are marked out of order and ignored, which is safe because the heaps hold still
+  // while bank_done is up.
   assign count_en = ~slice[3];
   assign scatter_en = slice != 4'd0;
   assign count_slice = slice[2:0];
   assign scatter_slice = 3'(slice - 4'd1);
 
-  assign arrival = (phase == HEAP) & flight2_valid & (flight2_step == accept_step);
-  assign data_ok = &read_data_valid;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic [TOKEN_W-1:0] token;
-      token = read_entry_token[i*TOKEN_W +: TOKEN_W];
-      count_new[i] = read_entry_valid[i] & count_en & (token[9:7] == count_slice);
-      scatter_new[i] = read_entry_valid[i] & scatter_en & (token[9:7] == scatter_slice);
-    end
-  end
-
-  assign any_new = |(count_new | scatter_new);
-  assign step_free = (&lane_done_after) & scatter_done_after;
-  assign move = step_free & land_valid;
-  assign to_work = arrival & data_ok & any_new & step_free & ~land_valid;
-  assign to_land = arrival & data_ok & any_new & ~to_work & (~land_valid | move);
-  assign drop = arrival & ~(data_ok & (~any_new | to_work | to_land));
-
-  // A read goes out while a buffer will be free when it lands. An arrival that still finds both busy is dropped and
-  // read again, which is safe because the heaps hold still while bank_done is up.
-  assign in_flight = 2'(read_valid_q) + 2'(flight1_valid);
-  assign occupancy = in_flight + 2'(land_valid);
-
-  always_comb begin
-    logic short;
-    short = scatter_left <= 6'(ROOM_PICKS);
-    for (int m = 0; m < MACROS; m++) begin
-      short = short & (lane_left[m] <= 6'(ROOM_PICKS));
-    end
-    room = (occupancy == 2'd0) | ((occupancy != 2'd3) & short);
-  end
+  assign in_flight = read_valid_q | flight1_valid | flight2_valid;
+  assign retry = arrival & step_collides;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -446,28 +397,32 @@ module inversion
       flight1_valid <= 1'b0;
       flight2_valid <= 1'b0;
     end else begin
-      read_valid_q <= (phase == HEAP) & (drop | ((issue_step < 7'(STEPS)) & room));
+      read_valid_q <= (phase == HEAP) & (retry | (issue_step != STEP_W'(READS)));
       flight1_valid <= read_valid_q;
       flight2_valid <= flight1_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    flight1_step <= read_step_q;
-    flight2_step <= flight1_step;
+    read_in_order <= 1'b1;
+    flight1_in_order <= read_in_order & ~retry;
+    flight2_in_order <= flight1_in_order & ~retry;
+  end
+
+  always_ff @(posedge gclk) begin
     if (phase != HEAP) begin
       issue_step <= '0;
       accept_step <= '0;
     end else begin
-      if (drop) begin
-        read_step_q <= flight2_step;
-        issue_step <= flight2_step + 7'd1;
-      end else if ((issue_step < 7'(STEPS)) & room) begin
-        read_step_q <= issue_step;
-        issue_step <= issue_step + 7'd1;
+      if (retry) begin
+        read_step_q <= step_of(accept_step);
+        issue_step <= accept_step + 1'b1;
+      end else if (issue_step != STEP_W'(READS)) begin
+        read_step_q <= step_of(issue_step);
+        issue_step <= issue_step + 1'b1;
       end
-      if (arrival & ~drop) begin
-        accept_step <= accept_step + 7'd1;
+      if (take) begin
+        accept_step <= accept_step + 1'b1;
       end
     end
   end
@@ -475,82 +430,168 @@ module inversion
   assign read_valid = read_valid_q;
   assign read_step = read_step_q;
 
-  // Working and landing step buffers
+  assign arrival = (phase == HEAP) & flight2_valid & flight2_in_order & (&read_data_valid);
+
+  // Step places
+  // Each bank has four places, for entries 0 to 3. The roots (entry 4) come in a pass of their own after the last
+  // step and take the place of entry 3, which saves a fifth place per bank for four reads a sweep.
+  assign root_pass = accept_step >= STEP_W'(STEPS);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      int source;
+      source = (root_pass && i % 4 == 3) ? (i / 4) * 5 + 4 : (i / 4) * 5 + i % 4;
+      place_valid[i] = read_entry_valid[source] & (~root_pass | (i % 4 == 3));
+      place_score[i] = read_entry_score[source*16 +: 16];
+      place_token[i] = read_entry_token[source*TOKEN_W +: TOKEN_W];
+      place_expert[i] = LOCAL_W'(read_entry_expert[source*3 +: 3]);
+      count_new[i] = place_valid[i] & count_en & (place_token[i][9:7] == count_slice);
+      scatter_new[i] = place_valid[i] & scatter_en & (place_token[i][9:7] == scatter_slice);
+    end
+  end
+
+  // Step arrival
+  // A step is taken when none of its entries of this sweep's slices lands on a place still waiting, and only those
+  // places are loaded.
+  assign step_collides = (((count_mask & ~count_picked) | (scatter_mask & ~scatter_picked))
+                          & (count_new | scatter_new)) != '0;
+  assign take = arrival & ~step_collides;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       count_mask <= '0;
       scatter_mask <= '0;
-      land_valid <= 1'b0;
+    end else if (take) begin
+      count_mask <= (count_mask & ~count_picked) | count_new;
+      scatter_mask <= (scatter_mask & ~scatter_picked) | scatter_new;
     end else begin
-      if (move) begin
-        count_mask <= land_count_mask;
-        scatter_mask <= land_scatter_mask;
-      end else if (to_work) begin
-        count_mask <= count_new;
-        scatter_mask <= scatter_new;
-      end else begin
-        count_mask <= count_mask & ~count_picked;
-        scatter_mask <= scatter_mask & ~scatter_picked;
+      count_mask <= count_mask & ~count_picked;
+      scatter_mask <= scatter_mask & ~scatter_picked;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+    logic [15:0] score;
+    logic [6:0] token;
+    logic [LOCAL_W-1:0] expert;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (take & (count_new[i] | scatter_new[i]))),
+      .test_enable (test_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      score <= place_score[i];
+      token <= place_token[i][6:0];
+      expert <= place_expert[i];
+    end
+
+    assign step_score[i] = score;
+    assign step_token[i] = token;
+    assign step_expert[i] = expert;
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      global_expert[i] = 5'(bank_first_expert(NUM_BANKS, i / 4)) + 5'(step_expert[i]);
+    end
+  end
+
+  // Count picks, one from each half of the step register
+  always_comb begin
+    count_picked = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        half_elig[h][i] = count_mask[i] & ((i < HALF) == (h == 0))
+                          & (queue_fill[h][step_token[i][1:0]] != 2'd2);
       end
-      if (to_land) begin
-        land_valid <= 1'b1;
-        land_count_mask <= count_new;
-        land_scatter_mask <= scatter_new;
-      end else if (move) begin
-        land_valid <= 1'b0;
+      half_hot[h] = lowest_one(half_elig[h]);
+      half_go[h] = |half_elig[h];
+      half_macro[h] = '0;
+      half_addr[h] = '0;
+      half_expert[h] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        half_macro[h] = half_macro[h] | (step_token[i][1:0] & {2{half_hot[h][i]}});
+        half_addr[h] = half_addr[h] | (step_token[i][6:2] & {5{half_hot[h][i]}});
+        half_expert[h] = half_expert[h] | (global_expert[i] & {5{half_hot[h][i]}});
+      end
+      count_picked = count_picked | half_hot[h];
+    end
+  end
+
+  // Count queues
+  // Each queue place has its own clock gate in place of a load mux.
+  always_comb begin
+    queue_empty = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        queue_pop[h][m] = lane_go[m] & (lane_from_second[m] == (h == 1));
+        queue_empty = queue_empty & (queue_fill[h][m] == '0);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (move) begin
-        step_score[i] <= land_score[i];
-        step_token[i] <= land_token[i];
-        step_expert[i] <= land_expert[i];
-      end else if (to_work) begin
-        step_score[i] <= read_entry_score[i*16 +: 16];
-        step_token[i] <= read_entry_token[i*TOKEN_W +: 7];
-        step_expert[i] <= read_entry_expert[i*3 +: 3];
+    if (rst) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int m = 0; m < MACROS; m++) begin
+          queue_fill[h][m] <= '0;
+          queue_tail[h][m] <= 1'b0;
+          queue_head[h][m] <= 1'b0;
+        end
       end
-      if (to_land) begin
-        land_score[i] <= read_entry_score[i*16 +: 16];
-        land_token[i] <= read_entry_token[i*TOKEN_W +: 7];
-        land_expert[i] <= read_entry_expert[i*3 +: 3];
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int m = 0; m < MACROS; m++) begin
+          logic push;
+          push = half_go[h] & (half_macro[h] == 2'(m));
+          if (push) begin
+            queue_tail[h][m] <= ~queue_tail[h][m];
+          end
+          if (queue_pop[h][m]) begin
+            queue_head[h][m] <= ~queue_head[h][m];
+          end
+          queue_fill[h][m] <= queue_fill[h][m] + 2'(push) - 2'(queue_pop[h][m]);
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      global_expert[i] = 5'(bank_first_expert(NUM_BANKS, i / 5)) + 5'(step_expert[i]);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar m = 0; m < MACROS; m++) begin : g_queue
+      for (genvar p = 0; p < 2; p++) begin : g_place
+        logic place_clk;
+        logic [9:0] entry;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (rst | (half_go[h] & (half_macro[h] == 2'(m)) & (queue_tail[h][m] == 1'(p)))),
+          .test_enable (test_en),
+          .gated_clk   (place_clk)
+        );
+
+        always_ff @(posedge place_clk) begin
+          entry <= {half_addr[h], half_expert[h]};
+        end
+
+        assign queue_entry[h][m][p] = entry;
+      end
     end
   end
 
   // Count lanes
-  // The step buffer hands each lane its entries, and the lane starts a read-modify-write every other cycle.
+  // A lane starts a read-modify-write every other cycle, alternating between its two queues when both wait.
   always_comb begin
-    count_picked = '0;
     for (int m = 0; m < MACROS; m++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        lane_mask[m][i] = count_mask[i] & (step_token[i][1:0] == 2'(m));
-      end
-      lane_any[m] = |lane_mask[m];
-      lane_left[m] = count_ones(lane_mask[m]);
-      lane_room[m] = lane_fill[m] != 3'(LANE_DEPTH);
-      lane_move[m] = lane_any[m] & lane_room[m];
-      lane_hot[m] = lowest_one(lane_mask[m]);
-      lane_done_after[m] = ~lane_any[m] | (at_most_one(lane_mask[m]) & lane_room[m]);
-      lane_addr_d[m] = '0;
-      lane_expert_d[m] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        lane_addr_d[m] = lane_addr_d[m] | (step_token[i][6:2] & {5{lane_hot[m][i]}});
-        lane_expert_d[m] = lane_expert_d[m] | (global_expert[i] & {5{lane_hot[m][i]}});
-      end
-      if (lane_move[m]) begin
-        count_picked = count_picked | lane_hot[m];
-      end
-      lane_go[m] = (lane_fill[m] != '0) & ~lane_read_q[m] & ~scatter_takes[m];
+      logic first_waits;
+      logic second_waits;
+      first_waits = queue_fill[0][m] != '0;
+      second_waits = queue_fill[1][m] != '0;
+      lane_from_second[m] = second_waits & (~first_waits | lane_turn[m]);
+      lane_go[m] = (first_waits | second_waits) & ~lane_read_q[m] & ~scatter_takes[m];
     end
   end
 
@@ -558,35 +599,22 @@ module inversion
     if (rst) begin
       lane_read_q <= '0;
       lane_write_q <= '0;
-      for (int m = 0; m < MACROS; m++) begin
-        lane_head[m] <= '0;
-        lane_tail[m] <= '0;
-        lane_fill[m] <= '0;
-      end
+      lane_turn <= '0;
     end else begin
       lane_read_q <= lane_go;
       lane_write_q <= lane_read_q;
-      for (int m = 0; m < MACROS; m++) begin
-        if (lane_move[m]) begin
-          lane_tail[m] <= lane_tail[m] + 2'd1;
-        end
-        if (lane_go[m]) begin
-          lane_head[m] <= lane_head[m] + 2'd1;
-        end
-        lane_fill[m] <= lane_fill[m] + 3'(lane_move[m]) - 3'(lane_go[m]);
-      end
+      lane_turn <= lane_turn ^ lane_go;
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (lane_move[m]) begin
-        lane_queue_addr[m][lane_tail[m]] <= lane_addr_d[m];
-        lane_queue_expert[m][lane_tail[m]] <= lane_expert_d[m];
-      end
       if (lane_go[m]) begin
-        lane_addr_q[m] <= lane_queue_addr[m][lane_head[m]];
-        lane_expert_q[m] <= lane_queue_expert[m][lane_head[m]];
+        if (lane_from_second[m]) begin
+          {lane_addr_q[m], lane_expert_q[m]} <= queue_entry[1][m][queue_head[1][m]];
+        end else begin
+          {lane_addr_q[m], lane_expert_q[m]} <= queue_entry[0][m][queue_head[0][m]];
+        end
       end
     end
   end
@@ -612,73 +640,62 @@ module inversion
     for (int i = 0; i < ENTRIES; i++) begin
       scatter_elig[i] = scatter_mask[i] & macro_free[step_token[i][1:0]];
     end
-    for (int m = 0; m < MACROS; m++) begin
-      scatter_takes[m] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        scatter_takes[m] = scatter_takes[m] | (scatter_picked[i] & (step_token[i][1:0] == 2'(m)));
-      end
-    end
   end
 
-  assign scatter_go = (out_count < 3'(FIFO_DEPTH)) & (|scatter_elig);
+  assign scatter_go = ((out_count != 2'(OUT_DEPTH)) | slot_accept) & (|scatter_elig);
   assign scatter_hot = lowest_one(scatter_elig);
   assign scatter_picked = scatter_go ? scatter_hot : '0;
-  assign scatter_left = count_ones(scatter_mask);
-  assign scatter_done_after = (scatter_mask == '0) | (at_most_one(scatter_mask) & scatter_go);
 
   always_comb begin
-    pick_macro_d = '0;
-    pick_addr_d = '0;
     pick_token_d = '0;
     pick_expert_d = '0;
     pick_score_d = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      pick_macro_d = pick_macro_d | (step_token[i][1:0] & {2{scatter_hot[i]}});
-      pick_addr_d = pick_addr_d | (step_token[i][6:2] & {5{scatter_hot[i]}});
       pick_token_d = pick_token_d | (step_token[i] & {7{scatter_hot[i]}});
       pick_expert_d = pick_expert_d | (global_expert[i] & {5{scatter_hot[i]}});
       pick_score_d = pick_score_d | (step_score[i] & {16{scatter_hot[i]}});
     end
+    for (int m = 0; m < MACROS; m++) begin
+      scatter_takes[m] = scatter_go & (pick_token_d[1:0] == 2'(m));
+    end
   end
 
-  // Scatter stages: macro read, word capture, rank and slot address
+  // Scatter stages
   always_ff @(posedge gclk) begin
     if (rst) begin
       read_stage_valid <= 1'b0;
       word_stage_valid <= 1'b0;
-      rank_stage_valid <= 1'b0;
     end else begin
       read_stage_valid <= scatter_go;
       word_stage_valid <= read_stage_valid;
-      rank_stage_valid <= word_stage_valid;
     end
+  end
+
+  clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (rst | scatter_go),
+    .test_enable (test_en),
+    .gated_clk   (pick_gclk)
+  );
+
+  always_ff @(posedge pick_gclk) begin
+    read_stage_token <= pick_token_d;
+    read_stage_expert <= pick_expert_d;
+    read_stage_score <= pick_score_d;
   end
 
   always_ff @(posedge gclk) begin
-    if (scatter_go) begin
-      read_stage_macro <= pick_macro_d;
-      read_stage_addr <= pick_addr_d;
-      read_stage_token <= {scatter_slice, pick_token_d};
-      read_stage_expert <= pick_expert_d;
-      read_stage_score <= pick_score_d;
-    end
-    word_stage_macro <= read_stage_macro;
     word_stage_token <= read_stage_token;
     word_stage_expert <= read_stage_expert;
     word_stage_score <= read_stage_score;
-    if (word_stage_valid) begin
-      rank_stage_token <= word_stage_token;
-      rank_stage_expert <= word_stage_expert;
-      rank_stage_score <= word_stage_score;
-      rank_stage_bitmap <= table_rdata[word_stage_macro][31:0];
-      rank_stage_offset <= table_rdata[word_stage_macro][48:38];
-    end
   end
 
-  assign below_bits = rank_stage_bitmap & ((32'd1 << rank_stage_expert) - 32'd1);
-  assign above_bits = rank_stage_bitmap & ~((32'd2 << rank_stage_expert) - 32'd1);
-  assign slot_addr_d = rank_stage_offset + 11'(popcount32(below_bits));
-  assign slot_data_d = {rank_stage_token, (above_bits == '0), rank_stage_expert, rank_stage_score};
+  assign word_bitmap = table_rdata[word_stage_token[1:0]][31:0];
+  assign word_offset = table_rdata[word_stage_token[1:0]][48:38];
+  assign below_bits = word_bitmap & ((32'd1 << word_stage_expert) - 32'd1);
+  assign above_bits = word_bitmap & ~((32'd2 << word_stage_expert) - 32'd1);
+  assign slot_entry_d = {word_offset + 11'(popcount32(below_bits)), scatter_slice, word_stage_token,
+                         (above_bits == '0), word_stage_expert, word_stage_score};
 
   // Slot write queue
   // Each scatter pick holds a credit until the streamer takes its write, because the macro read behind it can't wait.
@@ -686,67 +703,66 @@ module inversion
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
-      fifo_fill <= '0;
+      out_head <= '0;
+      out_tail <= '0;
+      out_fill <= '0;
       out_count <= '0;
     end else begin
-      if (rank_stage_valid) begin
-        fifo_tail <= (fifo_tail == 3'(FIFO_DEPTH - 1)) ? '0 : fifo_tail + 3'd1;
+      if (word_stage_valid) begin
+        out_tail <= (out_tail == 2'(OUT_DEPTH - 1)) ? '0 : out_tail + 2'd1;
       end
       if (slot_accept) begin
-        fifo_head <= (fifo_head == 3'(FIFO_DEPTH - 1)) ? '0 : fifo_head + 3'd1;
+        out_head <= (out_head == 2'(OUT_DEPTH - 1)) ? '0 : out_head + 2'd1;
       end
-      fifo_fill <= fifo_fill + 3'(rank_stage_valid) - 3'(slot_accept);
-      out_count <= out_count + 3'(scatter_go) - 3'(slot_accept);
+      out_fill <= out_fill + 2'(word_stage_valid) - 2'(slot_accept);
+      out_count <= out_count + 2'(scatter_go) - 2'(slot_accept);
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (rank_stage_valid) begin
-      fifo_addr[fifo_tail] <= slot_addr_d;
-      fifo_data[fifo_tail] <= slot_data_d;
+  for (genvar k = 0; k < OUT_DEPTH; k++) begin : g_out
+    logic place_clk;
+    logic [42:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (word_stage_valid & (out_tail == 2'(k)))),
+      .test_enable (test_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      entry <= slot_entry_d;
     end
+
+    assign out_entry[k] = entry;
   end
 
   always_comb begin
     slot_write_addr = '0;
     slot_write_data = '0;
-    for (int k = 0; k < FIFO_DEPTH; k++) begin
-      if (fifo_head == 3'(k)) begin
-        slot_write_addr = fifo_addr[k];
-        slot_write_data = {7'd0, fifo_data[k]};
+    for (int k = 0; k < OUT_DEPTH; k++) begin
+      if (out_head == 2'(k)) begin
+        slot_write_addr = out_entry[k][42:32];
+        slot_write_data = {7'd0, out_entry[k][31:0]};
       end
     end
   end
 
-  assign slot_write_valid = fifo_fill != '0;
+  assign slot_write_valid = out_fill != '0;
 
   // Offset pass
-  // Reads go out on even cycles and each write follows three cycles later, so every macro alternates.
-  assign off_read = (phase == OFFSET) & ~off_cnt[0] & ~off_cnt[6];
-  assign off_write_group = 5'((off_cnt - 7'd3) >> 1);
+  // Macros 0 and 1 read on even cycles and macros 2 and 3 on odd ones, and each write follows its read, so two
+  // tokens a cycle get their count and offset in token order straight from the read data.
+  assign off_low_read = (phase == OFFSET) & ~off_cnt[0] & ~off_cnt[6];
+  assign off_high_read = (phase == OFFSET) & off_cnt[0];
+  assign off_low_write = (phase == OFFSET) & off_cnt[0];
+  assign off_high_write = (phase == OFFSET) & ~off_cnt[0] & (off_cnt != '0);
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      off_pipe <= '0;
-    end else begin
-      off_pipe <= {off_pipe[1:0], off_read};
-    end
-  end
-
-  always_ff @(posedge gclk) begin
+  always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      if (off_pipe[0]) begin
-        off_bitmap[m] <= (table_rdata[m][49] == epoch) ? table_rdata[m][31:0] : '0;
-        off_count[m] <= (table_rdata[m][49] == epoch) ? popcount32(table_rdata[m][31:0]) : '0;
-      end
-    end
-    if (off_pipe[1]) begin
-      off_offset[0] <= run_offset;
-      off_offset[1] <= run_offset + 11'(off_count[0]);
-      off_offset[2] <= run_offset + 11'(off_count[0]) + 11'(off_count[1]);
-      off_offset[3] <= run_offset + 11'(off_count[0]) + 11'(off_count[1]) + 11'(off_count[2]);
+      off_bitmap[m] = (table_rdata[m][49] == epoch) ? table_rdata[m][31:0] : '0;
+      off_count[m] = popcount32(off_bitmap[m]);
+      off_offset[m] = (m % 2 == 0) ? run_offset : run_offset + 11'(off_count[m - 1]);
     end
   end
 
@@ -764,12 +780,12 @@ module inversion
           table_addr[m] = sweep_addr;
         end
         OFFSET: begin
-          if (off_pipe[2]) begin
+          if ((m < 2) ? off_low_write : off_high_write) begin
             table_ce[m] = 1'b1;
             table_we[m] = 1'b1;
-            table_addr[m] = {slice[2:0], off_write_group};
+            table_addr[m] = {slice[2:0], (m < 2) ? off_cnt[5:1] : off_cnt[5:1] - 5'd1};
             table_wdata[m] = {14'd0, epoch, off_offset[m], off_count[m], off_bitmap[m]};
-          end else if (off_read) begin
+          end else if ((m < 2) ? off_low_read : off_high_read) begin
             table_ce[m] = 1'b1;
             table_addr[m] = {slice[2:0], off_cnt[5:1]};
           end
@@ -783,9 +799,9 @@ module inversion
           end else if (lane_read_q[m]) begin
             table_ce[m] = 1'b1;
             table_addr[m] = {count_slice, lane_addr_q[m]};
-          end else if (read_stage_valid && read_stage_macro == 2'(m)) begin
+          end else if (read_stage_valid && read_stage_token[1:0] == 2'(m)) begin
             table_ce[m] = 1'b1;
-            table_addr[m] = {scatter_slice, read_stage_addr};
+            table_addr[m] = {scatter_slice, read_stage_token[6:2]};
           end
         end
         default: begin
