@@ -8,16 +8,22 @@ include tools/tools.mk
 
 LIB = build/lib
 OUT = build/$(DESIGN)
-SCRATCH = /var/cache/rosetown/build/flow
 
 RTL_FILES = rtl/rosetown_pkg.sv $(filter-out rtl/rosetown_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = $(wildcard constraints/*.sdc)
 CHECK_CELLS = tclsh scripts/check_cells.tcl $(LIB)/approved_cells.txt
 
-.PHONY: all lib synth floorplan place flow ci check-cells-fails check-floorplan check-floorplan-fails clean
+.PHONY: all lib synth floorplan global place picture flow ci ci-flow equiv early check-setup check-cells-fails \
+	check-setup-fails check-supply-fails check-floorplan check-floorplan-fails clean
 .DELETE_ON_ERROR:
 
 all: place
+
+# Content stamps
+# A target is remade only when the contents of it or of its prerequisites differ from those listed in its
+# .sha256 file. New dates alone, as in a fresh clone or after a touch, leave it as it is.
+UNCHANGED = sha256sum $@ $^ 2>/dev/null | cmp -s - $@.sha256 && touch $@
+STAMP = sha256sum $@ $^ > $@.sha256
 
 # Restricted views
 
@@ -40,11 +46,15 @@ lib: $(LIB)/approved_cells.txt
 
 $(LIB)/asap7sc7p5t_%.lib: scripts/restrict_library.tcl
 	@mkdir -p $(LIB)
-	tclsh scripts/restrict_library.tcl liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$*_nldm_$(KIT_DATE.$(firstword $(subst _, ,$*))).lib*) $@
+	$(UNCHANGED) || { \
+	tclsh scripts/restrict_library.tcl liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$*_nldm_$(KIT_DATE.$(firstword $(subst _, ,$*))).lib*) $@ && \
+	$(STAMP); }
 
 $(LIB)/asap7sc7p5t_28_%_1x.lef: scripts/restrict_library.tcl
 	@mkdir -p $(LIB)
-	tclsh scripts/restrict_library.tcl lef $(KIT)/lef/asap7sc7p5t_28_$*_1x_220121a.lef $@
+	$(UNCHANGED) || { \
+	tclsh scripts/restrict_library.tcl lef $(KIT)/lef/asap7sc7p5t_28_$*_1x_220121a.lef $@ && \
+	$(STAMP); }
 
 $(LIB)/asap7_tech_1x.lef:
 	@mkdir -p $(LIB)
@@ -59,7 +69,9 @@ $(LIB)/fakeram%.lef:
 	cp $(KIT)/lef/fakeram$*.lef $@
 
 $(LIB)/approved_cells.txt: $(LIB_VIEWS)
-	tclsh scripts/restrict_library.tcl approved $@ $(filter %_SS.lib,$(CELL_LIBS)) $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef)
+	$(UNCHANGED) || { \
+	tclsh scripts/restrict_library.tcl approved $@ $(filter %_SS.lib,$(CELL_LIBS)) $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) && \
+	$(STAMP); }
 
 # The approved-list check must reject a netlist with a fractional-drive cell
 check-cells-fails: $(LIB)/approved_cells.txt
@@ -69,56 +81,138 @@ check-cells-fails: $(LIB)/approved_cells.txt
 
 synth: $(OUT)/synth.v
 
-$(OUT)/synth.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(LIB)/approved_cells.txt
+$(OUT)/synth.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(LIB)/approved_cells.txt
 	@mkdir -p $(OUT)
-	$(SYNTH) $(SYNTH_SCRIPT) $(LIB) $(OUT) $(THREADS) $(RTL_FILES) > $(OUT)/synth.log 2>&1 || (tail -20 $(OUT)/synth.log; false)
-	tclsh scripts/count_cells.tcl $(LIB) $@ > $(OUT)/synth_units.rpt
-	cat $(OUT)/synth_units.rpt
-	$(CHECK_CELLS) $@
+	$(UNCHANGED) || { \
+	{ $(SYNTH) $(SYNTH_SCRIPT) $(LIB) $(OUT) $(THREADS) $(RTL_FILES) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; false; }; } && \
+	tclsh scripts/count_cells.tcl $(LIB) $@ > $(OUT)/synth_units.rpt && \
+	cat $(OUT)/synth_units.rpt && \
+	$(CHECK_CELLS) $@ && \
+	$(STAMP); }
 
 # Layout stages, each from the database of the one before
 
 FLOW_SETTINGS = flow/settings.tcl
-export DESIGN LIB OUT SCRATCH
+export DESIGN LIB OUT
 
 floorplan: $(OUT)/2_floorplan.odb
 
-$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl flow/scan_insert.tcl $(SDC_FILES)
-	$(PNR_RUN) -log $(OUT)/2_floorplan.log flow/floorplan.tcl
-	$(CHECK_CELLS) $(OUT)/2_floorplan.def
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl \
+		flow/scan_insert.tcl flow/check_supply.tcl $(SDC_FILES) tools/tools.mk
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/2_floorplan.log flow/floorplan.tcl && \
+	$(CHECK_CELLS) $(OUT)/2_floorplan.def && \
+	$(STAMP); }
 
-$(OUT)/3_1_stitched.odb: $(OUT)/2_floorplan.odb flow/scan_stitch.tcl
-	$(PNR_RUN) -log $(OUT)/3_1_stitched.log flow/scan_stitch.tcl
-	$(CHECK_CELLS) $(OUT)/3_1_stitched.def
+$(OUT)/3_1_stitched.odb: $(OUT)/2_floorplan.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl $(SDC_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/3_1_stitched.log flow/scan_stitch.tcl && \
+	$(CHECK_CELLS) $(OUT)/3_1_stitched.def && \
+	$(STAMP); }
 
-$(OUT)/3_2_global.odb: $(OUT)/3_1_stitched.odb flow/global_place.tcl
-	$(PNR_RUN) -log $(OUT)/3_2_global.log flow/global_place.tcl
-	$(CHECK_CELLS) $(OUT)/3_2_global.def
+global: $(OUT)/3_2_global.odb
+
+$(OUT)/3_2_global.odb: $(OUT)/3_1_stitched.odb $(FLOW_SETTINGS) flow/global_place.tcl flow/check_supply.tcl $(SDC_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/3_2_global.log flow/global_place.tcl && \
+	$(CHECK_CELLS) $(OUT)/3_2_global.def $(OUT)/3_2_global.v && \
+	$(STAMP); }
+
+$(OUT)/3_2_global.def $(OUT)/3_2_global.v: $(OUT)/3_2_global.odb
 
 place: $(OUT)/3_3_place.odb $(OUT)/reports/place_func.rpt $(OUT)/reports/place_shift.rpt
 
-$(OUT)/3_3_place.odb: $(OUT)/3_2_global.odb flow/place.tcl
-	$(PNR_RUN) -log $(OUT)/3_3_place.log flow/place.tcl
-	$(CHECK_CELLS) $(OUT)/3_3_place.def
+$(OUT)/3_3_place.odb: $(OUT)/3_2_global.odb $(FLOW_SETTINGS) flow/place.tcl flow/check_supply.tcl $(SDC_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/3_3_place.log flow/place.tcl && \
+	$(CHECK_CELLS) $(OUT)/3_3_place.def && \
+	$(STAMP); }
 
-$(OUT)/reports/place_%.rpt: $(OUT)/3_3_place.odb flow/report_timing.tcl $(SDC_FILES)
+$(OUT)/3_3_place.def: $(OUT)/3_3_place.odb
+
+$(OUT)/reports/place_%.rpt: $(OUT)/3_3_place.odb $(FLOW_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
 	@mkdir -p $(OUT)/reports
-	SIGNOFF_MODE=$* $(PNR_RUN) -log $(OUT)/reports/place_$*.log flow/report_timing.tcl
+	$(UNCHANGED) || { \
+	SIGNOFF_MODE=$* $(PNR_RUN) -log $(OUT)/reports/place_$*.log flow/report_timing.tcl && \
+	$(STAMP); }
 
-# Floorplan and scan targets on the placed design
+# Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
+picture: $(OUT)/place.png
 
-check-floorplan: $(OUT)/3_3_place.odb
-	$(PNR_RUN) scripts/check_floorplan.tcl
+$(OUT)/place.png: $(OUT)/3_3_place.def flow/picture.tcl $(LIB)/approved_cells.txt
+	$(UNCHANGED) || { \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1 && \
+	convert $(OUT)/place_full.png -resize 800x -colors 64 PNG8:$@ && \
+	$(STAMP); }
 
-# The floorplan check must reject a layout with a turned macro and pins out of order
-check-floorplan-fails: $(OUT)/3_3_place.odb
-	$(PNR_RUN) tests/cases/bad_floorplan.tcl
-	! env CHECK_DB=$(OUT)/bad_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl
+# Checks on the global placement
 
-# What CI runs on every landing: the flow through global placement and its checks
-flow: $(OUT)/3_2_global.odb check-cells-fails
+# Every constraint of both modes must match an object, and every endpoint must be timed
+check-setup: $(OUT)/3_2_global.odb flow/check_setup.tcl $(SDC_FILES)
+	SIGNOFF_MODE=func $(PNR_RUN) -log $(OUT)/check_setup_func.log flow/check_setup.tcl
+	SIGNOFF_MODE=shift $(PNR_RUN) -log $(OUT)/check_setup_shift.log flow/check_setup.tcl
+
+# The constraint check must reject an exception on a missing port and an untimed clock domain
+check-setup-fails: $(OUT)/3_2_global.odb
+	! CHECK_SDC=tests/cases/loose_constraints.sdc $(PNR_RUN) -log $(OUT)/check_setup_fails.log flow/check_setup.tcl
+	grep -q "constraint matches nothing" $(OUT)/check_setup_fails.log
+	grep -q "untimed endpoint" $(OUT)/check_setup_fails.log
+
+# The supply check must reject a flop whose VDD pin is off its net
+check-supply-fails: $(OUT)/3_2_global.odb
+	! $(PNR_RUN) -log $(OUT)/check_supply_fails.log tests/cases/unconnected_supply.tcl
+	grep -q "1 supply pins unconnected" $(OUT)/check_supply_fails.log
+
+# Floorplan, macro and scan targets, held on the last CI database
+FLOORPLAN_DB = $(OUT)/3_2_global.odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	env CHECK_DB=$(FLOORPLAN_DB) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# The floorplan check must reject a layout with a turned macro, an overlapping one and pins out of order
+check-floorplan-fails: $(FLOORPLAN_DB)
+	env CHECK_DB=$(FLOORPLAN_DB) $(PNR_RUN) tests/cases/bad_floorplan.tcl
+	! env CHECK_DB=$(OUT)/bad_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(OUT)/check_floorplan_fails.log
+	cat $(OUT)/check_floorplan_fails.log
+	grep -q "FAIL slot memory" $(OUT)/check_floorplan_fails.log
+	grep -q "overlaps" $(OUT)/check_floorplan_fails.log
+
+# Equivalence of the global placement netlist with the RTL; anything short of a proof fails
+
+equiv: $(OUT)/equiv.log
+
+$(OUT)/equiv_netlist.v: $(OUT)/3_2_global.odb scripts/equiv_netlist.tcl
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/equiv_netlist.log scripts/equiv_netlist.tcl && \
+	$(STAMP); }
+
+$(OUT)/equiv.log: $(OUT)/equiv_netlist.v $(OUT)/synth.v $(RTL_FILES) $(EQUIV_FILES)
+	$(UNCHANGED) || { \
+	{ $(EQUIV_RUN) $(OUT) $(LIB) $(THREADS) $(RTL_FILES) > $@ 2>&1 || { tail -20 $@; false; }; } && \
+	tail -3 $@ && \
+	$(STAMP); }
+
+# Early sign-off: constraints and taps on the global placement
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+early: $(OUT)/early.log
+
+$(OUT)/early.log: $(OUT)/3_2_global.def $(SIGNOFF_CONFIG) design.json $(SDC_FILES) $(LIB)/approved_cells.txt
+	$(UNCHANGED) || { \
+	{ signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_2_global.def --out $(OUT)/early -j $(THREADS) > $@ 2>&1 || { cat $@; false; }; } && \
+	cat $@ && \
+	$(STAMP); }
+
+# What CI runs on every landing: the flow through global placement and its checks, on eight threads
+
+flow: $(OUT)/3_2_global.odb check-setup check-cells-fails check-setup-fails check-supply-fails equiv early \
+	check-floorplan check-floorplan-fails
 
 ci: flow
+
+ci-flow:
+	$(MAKE) THREADS=8 flow
 
 clean:
 	rm -rf $(OUT)
