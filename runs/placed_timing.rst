@@ -1,0 +1,50 @@
+Placed timing
+=============
+
+Placed timing of the trial netlist at the slow corner, on estimated wires, after detailed placement. The
+netlist comes from the committed RTL with the smaller inversion engine, and the layout now has the thin core
+M8 straps and supply pins on every scan flop. Both modes meet setup and hold.
+
+=============== ============ ============ ============ ============
+Mode            setup WNS    setup TNS    hold WNS     hold TNS
+=============== ============ ============ ============ ============
+func, before    +30.3 ps     0            +7.5 ps      0
+func, after     +39.5 ps     0            +9.1 ps      0
+shift, before   +5204.5 ps   0            +3.3 ps      0
+shift, after    +5465.4 ps   0            +3.3 ps      0
+=============== ============ ============ ============ ============
+
+The worst setup path in functional mode runs inside heap bank 7, from the queue's read row register to the
+sift engine's write-buffer hit flag::
+
+    Startpoint: g_bank[7].u_bank.u_queue.read_row[0]$_SDFFE_PP0P_
+    Endpoint: g_bank[7].u_bank.u_engine.buffer_hit[0]$_SDFF_PP0_
+    39.5   slack (MET)
+
+The other banks end on the same flag with 49.6 to 69.9 ps, and the inversion engine's offset register has
+49.2 ps. In shift mode the worst setup path is the chain end ``u_ingress.in_data_q[255]`` to ``scan_out[6]``.
+The smallest hold slacks are ``s_axis_tdata[136]`` into the input register (9.1 ps, func) and ``scan_in[7]``
+into the register port's first chain flop (3.3 ps, shift).
+
+Cells of the trial netlist, from synthesis and after detailed placement (taps left out):
+
+================== ========= ========= =======
+Unit               synthesis placement flops
+================== ========= ========= =======
+each heap bank     5,067     5,038 to  1,365
+                             5,072
+inversion          6,174     6,213     1,446
+ingress            2,786     2,779     1,230
+streamer           2,185     2,182     582
+crossbar           2,251     2,250     1,280
+register file      765       764       200
+register port      186       186       80
+resets             6         8         4
+top, ports, repair 1,064     5,414     0
+total              55,953    60,297    15,742
+================== ========= ========= =======
+
+The core is 260.550 x 162.810 um (1.6:1), sized from the synthesized area at 51.8% with every flop counted at
+its scan twin's size, and the check reads 52.9% after global placement. Wires are estimated, the clock is
+ideal and the SRAM views are typical-only with doubled derates, so every figure here is an estimate. Hold at
+the fast corner was not run.
