@@ -98,22 +98,85 @@ module rosetown_ecr_tb;
     join_none
   end
 
-  // Random numbers, own generator so runs repeat on every simulator
-  longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
+  // Random numbers, own generator so runs repeat on every simulator. It sits in a class because the simulator
+  // inlines module tasks and functions at every call, and the batch builders are called from many places.
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed;
+      for (int i = 0; i < 8; i++) void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function score_t score();
+      return {next()[31], 8'(range(100, 130)), 7'(next())};
+    endfunction
+
+    function score_t special();
+      case (range(0, 13))
+        0: return BF16_POS_ZERO;
+        1: return BF16_NEG_ZERO;
+        2: return BF16_POS_INF;
+        3: return BF16_NEG_INF;
+        4: return BF16_POS_NAN;
+        5: return BF16_NEG_NAN;
+        6: return 16'h7F81;
+        7: return 16'h7FFF;
+        8: return 16'hFF81;
+        9: return 16'hFFFF;
+        10: return 16'h0001;
+        11: return 16'h8001;
+        12: return BF16_ONE;
+        default: return 16'hBF80;
+      endcase
+    endfunction
+
+    function ecr_batch batch(int tokens, string label, int special_percent);
+      ecr_batch result = new(tokens, label);
+      for (int t = 0; t < tokens; t++)
+        for (int e = 0; e < EXPERTS; e++)
+          result.score[t][e] = chance(special_percent) ? special() : score();
+      return result;
+    endfunction
+
+    function int tokens();
+      case (range(0, 5))
+        0: return range(1, 8);
+        1: return range(9, 80);
+        2: return range(81, 400);
+        3: return range(401, 1023);
+        default: return 1024;
+      endcase
+    endfunction
+  endclass
+
+  random_source generator = new(64'h2545_F491_4F6C_DD1D);
 
   function automatic int unsigned random32();
-    rng ^= rng << 13;
-    rng ^= rng >> 7;
-    rng ^= rng << 17;
-    return rng[63:32];
+    return generator.next();
   endfunction
 
   function automatic int random_range(int low, int high);
-    return low + int'(random32() % 32'(high - low + 1));
+    return generator.range(low, high);
   endfunction
 
   function automatic bit chance(int percent);
-    return random_range(0, 99) < percent;
+    return generator.chance(percent);
   endfunction
 
   function automatic real random_offset();
@@ -123,6 +186,7 @@ module rosetown_ecr_tb;
   // Error bookkeeping
   int errors = 0;
   bit checks_on = 0;
+  bit verbose = 0;
   string test_name = "workload";
 
   function automatic void fail(string message);
@@ -332,6 +396,9 @@ module rosetown_ecr_tb;
       expect_queue.push_back(record);
       arriving = record;
       first_edges.push_back(core_edges);
+      if (verbose)
+        $display("%0t ps: batch %0d (%s) starts, C %0d base %0d, %0d candidates", $time, record.number,
+                 record.batch.label, record.capacity[0], record.base[0], record.candidates);
     end
     if (send_index == send_batch.input_beats() - 1) begin
       if (arriving != null) begin
@@ -758,28 +825,77 @@ module rosetown_ecr_tb;
     end
   endfunction
 
-  task automatic write(input logic [7:0] addr, input logic [31:0] data);
+  // Register agent; every access goes through this one process, so callers only queue a command and wait
+  typedef struct {
+    bit we;
+    logic [7:0] addr;
+    logic [31:0] data;
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    bit compare;
+  } reg_command_t;
+
+  reg_command_t reg_commands [$];
+  int reg_issued = 0;
+  int reg_completed = 0;
+  event reg_kick;
+  event reg_finished;
+
+  task automatic issue(input bit we, input logic [7:0] addr, input logic [31:0] data, input logic [31:0] wanted,
+                       input logic [31:0] mask, input bit compare);
+    reg_command_t command;
+    int ticket;
+    command.we = we;
+    command.addr = addr;
+    command.data = data;
+    command.wanted = wanted;
+    command.mask = mask;
+    command.compare = compare;
+    ticket = reg_issued++;
+    reg_commands.push_back(command);
+    ->reg_kick;
+    while (reg_completed <= ticket) @(reg_finished);
+  endtask
+
+  initial begin
+    reg_command_t command;
+    logic [31:0] value;
     bit done;
-    reg_write(addr, data, done);
+    forever begin
+      while (reg_commands.size() == 0) @(reg_kick);
+      command = reg_commands.pop_front();
+      if (command.we) begin
+        reg_write(command.addr, command.data, done);
+      end else begin
+        reg_read(command.addr, value, done);
+        if (command.compare && !done) fail($sformatf("read of %h dropped", command.addr));
+        else if (command.compare && (value & command.mask) !== (command.wanted & command.mask))
+          fail($sformatf("register %h reads %h, expected %h under mask %h", command.addr, value, command.wanted,
+                         command.mask));
+      end
+      if (verbose)
+        $display("%0t ps: register %s %h data %h %s", $time, command.we ? "write" : "read", command.addr,
+                 command.we ? command.data : value, done ? "" : "dropped");
+      reg_completed++;
+      ->reg_finished;
+    end
+  end
+
+  task automatic write(input logic [7:0] addr, input logic [31:0] data);
+    issue(1, addr, data, '0, '0, 0);
   endtask
 
   task automatic read(input logic [7:0] addr);
-    logic [31:0] value;
-    bit done;
-    reg_read(addr, value, done);
+    issue(0, addr, '0, '0, '0, 0);
   endtask
 
   task automatic read_expect(input logic [7:0] addr, input logic [31:0] wanted, input logic [31:0] mask = '1);
-    logic [31:0] value;
-    bit done;
-    reg_read(addr, value, done);
-    if (!done) fail($sformatf("read of %h dropped", addr));
-    else if ((value & mask) !== (wanted & mask))
-      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, value, wanted, mask));
+    issue(0, addr, '0, wanted, mask, 1);
   endtask
 
   // Resets
   task automatic assert_core_reset();
+    if (verbose) $display("%0t ps: core reset asserted", $time);
     rst_core_n = 0;
     core_resets++;
     core_assert_edge = core_edges;
@@ -804,12 +920,14 @@ module rosetown_ecr_tb;
   endtask
 
   task automatic release_core_reset();
+    if (verbose) $display("%0t ps: core reset released", $time);
     rst_core_n = 1;
     core_release_time = $realtime;
     core_release_edge = core_edges;
   endtask
 
   task automatic assert_reg_reset();
+    if (verbose) $display("%0t ps: register reset asserted", $time);
     rst_reg_n = 0;
     reg_resets++;
     if (reg_active) reg_dropped = 1;
@@ -868,22 +986,11 @@ module rosetown_ecr_tb;
 
   // Stimulus helpers
   function automatic score_t random_score();
-    return {random32()[31], 8'(random_range(100, 130)), 7'(random32())};
-  endfunction
-
-  function automatic score_t special_score();
-    score_t table_of_specials [14] = '{BF16_POS_ZERO, BF16_NEG_ZERO, BF16_POS_INF, BF16_NEG_INF, BF16_POS_NAN,
-                                       BF16_NEG_NAN, 16'h7F81, 16'h7FFF, 16'hFF81, 16'hFFFF, 16'h0001, 16'h8001,
-                                       BF16_ONE, 16'hBF80};
-    return table_of_specials[random_range(0, 13)];
+    return generator.score();
   endfunction
 
   function automatic ecr_batch random_batch(int tokens, string label, int special_percent = 0);
-    ecr_batch batch = new(tokens, label);
-    for (int t = 0; t < tokens; t++)
-      for (int e = 0; e < EXPERTS; e++)
-        batch.score[t][e] = chance(special_percent) ? special_score() : random_score();
-    return batch;
+    return generator.batch(tokens, label, special_percent);
   endfunction
 
   // Ascending scores from a start value: every entry beats all before it
@@ -892,13 +999,7 @@ module rosetown_ecr_tb;
   endfunction
 
   function automatic int random_tokens();
-    case (random_range(0, 5))
-      0: return random_range(1, 8);
-      1: return random_range(9, 80);
-      2: return random_range(81, 400);
-      3: return random_range(401, 1023);
-      default: return 1024;
-    endcase
+    return generator.tokens();
   endfunction
 
   task automatic send(ecr_batch batch);
@@ -1123,13 +1224,10 @@ module rosetown_ecr_tb;
     reset_coming = 0;
     fork
       begin
-        logic [31:0] value;
-        bit done;
         #12.3;
-        reg_read(ADDR_CAPACITY, value, done);
-        if (done && reg_ack_time < core_release_time)
+        read_expect(ADDR_CAPACITY, 63);
+        if (reg_ack_time < core_release_time)
           fail("register access raised during core reset acknowledged before the reset ended");
-        if (done && value != 63) fail($sformatf("CAPACITY reads %0d after core reset", value));
       end
       begin
         #40.0;
@@ -1697,8 +1795,8 @@ module rosetown_ecr_tb;
     int seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    for (int i = 0; i < 8; i++) void'(random32());
+    verbose = $test$plusargs("verbose");
+    generator = new(64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15));
     $display("run %s, seed %0d, clk_core period %.3f ns", test_name, seed, core_period);
 
     if (self_check() != 0) fail("reference model disagrees with its hand-worked cases");
