@@ -29,6 +29,9 @@ module rosetown_ecr_tb;
   localparam int BATCH_CYCLES_LIMIT = 10000;
   localparam int STALL_LIMIT = 40000;
 
+  // The inversion engine may still sweep the unused slices of a short batch after its last beat
+  localparam int SETTLE_CYCLES = 1000;
+
   // Clocks and pins
   real core_period = 1.176;
   logic clk_core = 0;
@@ -292,6 +295,11 @@ module rosetown_ecr_tb;
   longint core_release_edge = -100000;
   longint core_assert_edge = -100000;
   realtime core_release_time = 0;
+  bit sweep_measuring = 0;
+  int resets_input_offered = 0;
+  int resets_output_pending = 0;
+  longint sweep_min = 0;
+  longint sweep_max = 0;
   bit reg_dropped = 0;
 
   function automatic void error_event(int flag, bit value);
@@ -423,6 +431,7 @@ module rosetown_ecr_tb;
 
   always @(posedge clk_core) begin
     out_beat_t seen;
+    longint sweep;
     seen = {m_axis_tlast, m_axis_tdata};
 
     if (checks_on) begin
@@ -439,12 +448,18 @@ module rosetown_ecr_tb;
         else check_output(seen);
       end
     end
+    if (rst_core_n && sweep_measuring && s_axis_tready) begin
+      sweep = core_edges - core_release_edge;
+      sweep_measuring = 0;
+      if (sweep_min == 0 || sweep < sweep_min) sweep_min = sweep;
+      if (sweep > sweep_max) sweep_max = sweep;
+    end
     prev_m_valid = m_axis_tvalid;
     prev_m_ready = m_axis_tready;
     prev_m_beat = seen;
     prev_core_resets = core_resets;
 
-    if (reset_coming || !rst_core_n) m_axis_tready <= 1;
+    if ((reset_coming && !sink_stall) || !rst_core_n) m_axis_tready <= 1;
     else m_axis_tready <= !sink_stall && chance(sink_ready_percent);
   end
 
@@ -668,7 +683,6 @@ module rosetown_ecr_tb;
         old_control = 0;
       end
       if (addr[7:2] == ADDR_CAPACITY[7:2]) begin
-        capacity_alt = model_capacity;
         model_capacity = old_capacity;
         if (!capacity_ok(data)) error_unknown[0] = 1;
       end
@@ -745,26 +759,20 @@ module rosetown_ecr_tb;
       ADDR_CONTROL[7:2]: begin
         if (value !== model_control && !(control_alt_valid && value === control_alt))
           fail($sformatf("CONTROL reads %h, expected %h", value, model_control));
-        else begin
-          model_control = value;
-          control_alt_valid = 0;
-        end
+        model_control = value;
+        control_alt_valid = 0;
       end
       ADDR_CAPACITY[7:2]: begin
         if (value !== model_capacity && !(capacity_alt_valid && value === capacity_alt))
           fail($sformatf("CAPACITY reads %h, expected %0d", value, model_capacity));
-        else begin
-          model_capacity = value;
-          capacity_alt_valid = 0;
-        end
+        model_capacity = value;
+        capacity_alt_valid = 0;
       end
       ADDR_BASE[7:2]: begin
         if (value !== 32'(model_base) && !(base_alt_valid && value === 32'(base_alt)))
           fail($sformatf("EXPERT_BASE reads %h, expected %h", value, model_base));
-        else begin
-          model_base = value[7:0];
-          base_alt_valid = 0;
-        end
+        model_base = value[7:0];
+        base_alt_valid = 0;
       end
       ADDR_STATUS[7:2]: begin
         in_arriving = arriving_before != null && arriving_before == arriving;
@@ -788,7 +796,7 @@ module rosetown_ecr_tb;
       fail($sformatf("STATUS reads %h, SWEEP still set %0d cycles after core reset", value,
                      request_edge - core_release_edge));
     idle = expect_queue.size() == 0 && send_batch == null && request_edge > core_release_edge + 600 &&
-           (completions.size() == 0 || completions[$].edge_index < request_edge - 20);
+           (completions.size() == 0 || completions[$].edge_index < request_edge - SETTLE_CYCLES);
     if (idle && value[2:0] != 0) fail($sformatf("STATUS reads %h with no batch in flight", value));
     for (int f = 0; f < 3; f++)
       if (!error_unknown[f] && error_event_edge[f] < request_edge - 300) begin
@@ -810,8 +818,7 @@ module rosetown_ecr_tb;
         ADDR_BATCH_COUNT[7:2]: if (value == n) ok = 1;
         ADDR_TOKEN_COUNT[7:2]: if (value == (n == 0 ? 0 : completions[n-1].tokens)) ok = 1;
         default:
-          if (n == 0 ? value == 0 : (value == completions[n-1].cycles || value == completions[n-1].cycles + 1))
-            ok = 1;
+          if (value == (n == 0 ? 0 : completions[n-1].cycles)) ok = 1;
       endcase
     end
     if (!ok) begin
@@ -895,10 +902,15 @@ module rosetown_ecr_tb;
 
   // Resets
   task automatic assert_core_reset();
-    if (verbose) $display("%0t ps: core reset asserted", $time);
+    if (verbose)
+      $display("%0t ps: core reset asserted, s_axis_tvalid %0d, m_axis_tvalid %0d, %0d batches live", $time,
+               s_axis_tvalid, m_axis_tvalid, expect_queue.size());
     rst_core_n = 0;
     core_resets++;
     core_assert_edge = core_edges;
+    sweep_measuring = 0;
+    if (s_axis_tvalid) resets_input_offered++;
+    if (m_axis_tvalid) resets_output_pending++;
     expect_queue.delete();
     arriving = null;
     streaming = null;
@@ -923,6 +935,7 @@ module rosetown_ecr_tb;
     if (verbose) $display("%0t ps: core reset released", $time);
     rst_core_n = 1;
     core_release_time = $realtime;
+    sweep_measuring = 1;
     core_release_edge = core_edges;
   endtask
 
@@ -935,10 +948,22 @@ module rosetown_ecr_tb;
   endtask
 
   // Core reset at a sub-cycle offset after a clk_core edge, with both streams lined up to leak a beat
-  task automatic core_reset(input real offset, input real length);
+  task automatic core_reset(input real offset, input real length, input bit want_output = 0);
+    int waited = 0;
     reset_coming = 1;
     repeat (2) @(posedge clk_core);
+
+    // Hold an output beat so it is offered when the reset arrives
+    if (want_output) begin
+      sink_stall = 1;
+      while (!m_axis_tvalid && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
     #(offset);
+    m_axis_tready = 1;
+    sink_stall = 0;
     assert_core_reset();
     reset_coming = 0;
     #(length);
@@ -972,8 +997,8 @@ module rosetown_ecr_tb;
     join
   endtask
 
-  task automatic core_reset_min(input real offset);
-    core_reset(offset, 4.0 * core_period);
+  task automatic core_reset_min(input real offset, input bit want_output = 0);
+    core_reset(offset, 4.0 * core_period, want_output);
   endtask
 
   // First access after a reset, raised as the reset ends
@@ -1024,6 +1049,11 @@ module rosetown_ecr_tb;
     repeat (4) @(posedge clk_core);
   endtask
 
+  task automatic wait_settled();
+    wait_idle();
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -1062,6 +1092,9 @@ module rosetown_ecr_tb;
     $display("summary %s: %0d input beats, %0d output beats checked, %0d batches started, %0d completed, %0d register accesses, %0d core resets, %0d register resets",
              test_name, input_beats, output_beats, batches_started, batches_done, register_accesses, core_resets,
              reg_resets);
+    if (core_resets > 1)
+      $display("core resets: %0d with an input beat offered and %0d with an output beat pending at the asserting edge, table sweep %0d to %0d cycles",
+               resets_input_offered, resets_output_pending, sweep_min, sweep_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -1097,6 +1130,7 @@ module rosetown_ecr_tb;
     read_expect(ADDR_BATCH_COUNT, 4);
     read_expect(ADDR_TOKEN_COUNT, 1024);
     read(ADDR_BATCH_CYCLES);
+    wait_cycles(SETTLE_CYCLES);
     read_expect(ADDR_STATUS, 0);
   endtask
 
@@ -1143,7 +1177,8 @@ module rosetown_ecr_tb;
           wait_cycles(1);
           waited++;
         end
-        $display("short batch input %s while the first is stalled", waited < 30000 ? "completed" : "did not complete");
+        if (waited < 30000) $display("short batch input completed while the first is stalled");
+        else $display("short batch input did not complete while the first is stalled");
       end
     join
     read(ADDR_STATUS);
@@ -1209,7 +1244,7 @@ module rosetown_ecr_tb;
         if (i % 3 == 1) read(ADDR_CAPACITY);
       join_none
       fork
-        core_reset(offsets[i] * core_period / 1.176, core_period * real'(random_range(4, 20)));
+        core_reset(offsets[i] * core_period / 1.176, core_period * real'(random_range(4, 20)), i % 2);
         access_after_core_reset();
       join
     end
@@ -1367,7 +1402,7 @@ module rosetown_ecr_tb;
     read(ADDR_STATUS);
     read(ADDR_BATCH_COUNT);
     sink_stall = 0;
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_STATUS, 0);
     read_expect(ADDR_BATCH_COUNT, 6);
   endtask
@@ -1413,7 +1448,8 @@ module rosetown_ecr_tb;
     wait (batches_started == 3);
     source_hold = 1;
     wait_overlap(overlap);
-    $display("overlap of a streaming and an arriving batch %s", overlap ? "seen" : "not seen");
+    if (overlap) $display("overlap of a streaming and an arriving batch seen");
+    else $display("overlap of a streaming and an arriving batch not seen");
     set_capacity(5);
     write(ADDR_BASE, 32'h80);
     if (overlap && !(expect_queue.size() > 1 && arriving != null)) fail("config writes outlasted the overlap");
@@ -1453,7 +1489,7 @@ module rosetown_ecr_tb;
   task automatic run_malformed();
     send(cut_batch(37, "tlast on beat 0 of token 37"));
     send(random_batch(100, "after beat-0 tlast"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_STATUS, 32'h400, 32'h70F);
     read_expect(ADDR_BATCH_COUNT, 2);
     write(ADDR_STATUS, 32'h400);
@@ -1462,16 +1498,16 @@ module rosetown_ecr_tb;
     set_capacity(5);
     send(cut_batch(0, "tlast on beat 0 of token 0"));
     send(cut_batch(0, "tlast on beat 0 of token 0"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_TOKEN_COUNT, 1);
     set_capacity(63);
     send(cut_batch(600, "tlast on beat 0 of token 600"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_TOKEN_COUNT, 601);
 
     send(overlong_batch("no tlast"));
     send(random_batch(50, "after overlong"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_STATUS, 32'h600, 32'h700);
     write(ADDR_STATUS, 32'h400);
     read_expect(ADDR_STATUS, 32'h200, 32'h700);
@@ -1484,13 +1520,13 @@ module rosetown_ecr_tb;
     send(overlong_batch("no tlast"));
     send(overlong_batch("no tlast"));
     send(cut_batch(3, "tlast on beat 0 of token 3"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_STATUS, 32'h600, 32'h700);
     read_expect(ADDR_TOKEN_COUNT, 4);
     write(ADDR_STATUS, 32'h700);
     read_expect(ADDR_STATUS, 0);
     send(random_batch(200, "well formed"));
-    wait_idle();
+    wait_settled();
     read_expect(ADDR_STATUS, 0);
   endtask
 
@@ -1683,9 +1719,9 @@ module rosetown_ecr_tb;
   endtask
 
   // One of the three reset kinds at minimum length; the first access follows as soon as the port is free
-  task automatic reset_kind(input int kind, input real offset);
+  task automatic reset_kind(input int kind, input real offset, input bit want_output = 0);
     case (kind)
-      0: core_reset_min(offset);
+      0: core_reset_min(offset, want_output);
       1: reg_reset(offset, REG_RESET_MIN);
       default: both_resets(offset, 4.0 * core_period, REG_RESET_MIN);
     endcase
@@ -1708,7 +1744,7 @@ module rosetown_ecr_tb;
       fork
         if (j % 2 == 1) write(ADDR_BASE, random32());
       join_none
-      reset_kind(j % 3, j % 3 == 1 ? 4.99 * real'(random_range(1, 99)) / 100.0 : random_offset());
+      reset_kind(j % 3, j % 3 == 1 ? 4.99 * real'(random_range(1, 99)) / 100.0 : random_offset(), j % 2);
       if (!reg_lock) reg_immediate = 1;
       read(ADDR_CAPACITY);
       read(ADDR_BASE);
