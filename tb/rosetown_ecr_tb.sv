@@ -198,7 +198,7 @@ module rosetown_ecr_tb;
     if (errors == 25) $display("ERROR further messages suppressed");
   endfunction
 
-  // Core edge counter; every reader sees the count before the current edge
+  // Core edge counter, read by every block before the current edge updates it
   longint core_edges = 0;
   always @(posedge clk_core) core_edges <= core_edges + 1;
 
@@ -293,7 +293,6 @@ module rosetown_ecr_tb;
   int core_resets = 0;
   int reg_resets = 0;
   longint core_release_edge = -100000;
-  longint core_assert_edge = -100000;
   realtime core_release_time = 0;
   bit sweep_measuring = 0;
   int resets_input_offered = 0;
@@ -653,7 +652,7 @@ module rosetown_ecr_tb;
 
     reg_access(1, addr, data, unused, done);
 
-    // A write still pending at a core reset is carried out after it; one acknowledged during it may be undone
+    // A write still pending at a core reset is carried out after it, and one acknowledged during it may be undone
     if (done && (resets_before == core_resets || !reg_ack_in_core_reset)) begin
       apply_write(addr, data);
     end else if (done) begin
@@ -832,7 +831,7 @@ module rosetown_ecr_tb;
     end
   endfunction
 
-  // Register agent; every access goes through this one process, so callers only queue a command and wait
+  // Register agent. Every access goes through this one process, and callers only queue a command and wait.
   typedef struct {
     bit we;
     logic [7:0] addr;
@@ -907,7 +906,6 @@ module rosetown_ecr_tb;
                s_axis_tvalid, m_axis_tvalid, expect_queue.size());
     rst_core_n = 0;
     core_resets++;
-    core_assert_edge = core_edges;
     sweep_measuring = 0;
     if (s_axis_tvalid) resets_input_offered++;
     if (m_axis_tvalid) resets_output_pending++;
@@ -1106,7 +1104,6 @@ module rosetown_ecr_tb;
     finish_run();
   end
 
-  // ------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
