@@ -54,7 +54,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stalls +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_reg +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=registers +seed=7",
+      "+test=config +seed=8",
+      "+test=malformed +seed=9",
+      "+test=corners +seed=10",
+      "+test=sift +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

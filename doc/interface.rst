@@ -139,7 +139,9 @@ Bits not listed read 0 and ignore writes. Addresses not listed read 0, ignore wr
 read-only registers are ignored.
 
 STATUS.SWEEP is 1 while the token table is swept after a core reset. INPUT is 1 while a batch is arriving or its
-insertions are still running. OUTPUT is 1 while a batch is being inverted or streamed. BUSY is the OR of the three.
+insertions are still running. OUTPUT is 1 while a batch is being inverted or streamed, which includes the offset
+pass over all eight slices. After a short batch OUTPUT can therefore stay 1 for a few hundred cycles after the last
+output beat. BUSY is the OR of the three.
 The error flags are sticky and are cleared by writing 1 to them.
 
 A batch is completed when its last output beat is accepted. BATCH_COUNT then increments, BATCH_CYCLES becomes the
@@ -188,7 +190,10 @@ A core reset does the following:
 * All registers return to their reset values.
 * After release the token table is swept (about 260 cycles) with ``s_axis_tready`` low.
 * The register port is not reset. A pending request gets no ``reg_ack`` while the core is in reset, and is carried out
-  after the core reset ends. A write acknowledged before or during the core reset may be undone by it.
+  after the core reset ends. A write may be undone by the core reset when its ``reg_ack`` comes before the reset
+  ends or within three ``clk_reg`` cycles (15 ns) after it. That is the latency of the acknowledge through its
+  synchronizer, so a write carried out just before the reset can still be acknowledged after it. Configuration
+  must be written again after a core reset.
 
 A register-port reset does the following:
 

@@ -607,7 +607,9 @@ module rosetown_ecr_tb;
         done = 1;
         reg_ack_edge = core_edges;
         reg_ack_time = $realtime;
-        reg_ack_in_core_reset = !rst_core_n;
+        // The acknowledge of a write done just before a core reset can surface through the
+        // synchronizers up to three register cycles after the reset ends, so that window counts too
+        reg_ack_in_core_reset = !rst_core_n || (core_resets > 1 && $realtime - core_release_time <= 3 * REG_PERIOD);
         #(REG_SKEW);
         reg_req = 0;
         break;
