@@ -47,6 +47,8 @@ package ecr_model_pkg;
     int tokens;
     bit cut_beat0;
     bit no_tlast;
+    int idle_before_beat;
+    int idle_cycles;
     string label;
     score_t score [MAX_TOKENS][EXPERTS];
 
@@ -55,6 +57,8 @@ package ecr_model_pkg;
       this.label = label;
       cut_beat0 = 0;
       no_tlast = 0;
+      idle_before_beat = -1;
+      idle_cycles = 0;
       for (int t = 0; t < MAX_TOKENS; t++)
         for (int e = 0; e < EXPERTS; e++)
           score[t][e] = '0;

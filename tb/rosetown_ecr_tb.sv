@@ -254,6 +254,7 @@ module rosetown_ecr_tb;
   int source_valid_percent = 100;
   int source_gap_max = 0;
   int source_gap = 0;
+  int source_idle = 0;
 
   live_batch expect_queue [$];
   live_batch arriving = null;
@@ -376,9 +377,14 @@ module rosetown_ecr_tb;
         else if (!source_hold && send_queue.size() > 0) begin
           send_batch = send_queue.pop_front();
           send_index = 0;
+          source_idle = 0;
         end
       end
-      if (send_batch != null && (reset_coming || chance(source_valid_percent))) begin
+      if (send_batch != null && send_index == send_batch.idle_before_beat && source_idle < send_batch.idle_cycles) begin
+        source_idle++;
+        s_axis_tvalid <= 0;
+        s_axis_tlast <= 0;
+      end else if (send_batch != null && (reset_coming || chance(source_valid_percent))) begin
         s_axis_tvalid <= 1;
         s_axis_tdata <= send_batch.beat_data(send_index);
         s_axis_tlast <= send_batch.beat_last(send_index);
@@ -1649,6 +1655,15 @@ module rosetown_ecr_tb;
     send(batch);
     send(filter_batch("filter, all experts", 0, 31));
     send(filter_batch("filter, experts 12 to 19", 12, 19));
+    wait_idle();
+
+    // The same with the input idle before token 63, so that it reaches the filter while token 62 still sifts up
+    for (int idle = 1; idle <= 24; idle++) begin
+      batch = filter_batch($sformatf("filter, idle %0d", idle), 0, 31);
+      batch.idle_before_beat = 126;
+      batch.idle_cycles = idle;
+      send(batch);
+    end
     wait_idle();
 
     // Back-to-back replacements sinking to level 5
