@@ -29,8 +29,8 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
        shadow, although the heap holds one entry. The same happens at every batch start and after power-up.
      - serious
      - A full bit in each shadow, cleared by reset and by the heap release. While it is clear every score passes.
-     - ``test=filter``: decreasing scores over fewer than 63 tokens, every token kept, and again as the second batch
-       after a full one. A long random batch hides this fault, so the workload run does not cover it.
+     - ``test=corners``: decreasing scores over fewer than 63 tokens, every token kept, and again as the second
+       batch after a full one. A long random batch hides this fault, so the workload run does not cover it.
    * - R3
      - ``rst_core_n`` falls 0.3 ns after an edge while ``tvalid`` and ``tready`` are high. The ready flop still drives
        1 at the next edge, the neighbour retires the beat, and the same edge clears the ingress. ``m_axis_tvalid``
@@ -38,17 +38,18 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - serious
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are the AND of their register and the inverted reset of
        their domain, which asserts asynchronously.
-     - ``test=resets``: each reset alone at sub-cycle offsets in mid-transfer, with an assertion that no handshake
-       completes from the asserting edge to the end of the reset, and an access in the first cycle after.
-       ``test=reset_min`` at the minimum length.
+     - ``test=reset_core`` and ``test=reset_reg``: each reset alone at sub-cycle offsets in mid-transfer, with a
+       check that no handshake completes from the asserting edge to the end of the reset, and an access in the
+       first cycle after. ``test=reset_min`` at the minimum length, alone and together.
    * - R4
      - Gate-level simulation from a random start. A bank's clock gate enable powers up at 0 and the gate stays shut
        through the reset, so the heap sizes never clear and the first batch streams stale entries.
      - serious
      - Every clock gate's enable is forced on while its domain is in reset, and the minimum reset length counts the
        gate's latency.
-     - ``test=reset_min`` and ``test=resets`` on the synthesized netlist from random and all-ones starts, with every
-       unit idle.
+     - ``test=reset_core`` resets with every unit idle, then checks a batch. The same runs on the synthesized
+       netlist from random and all-ones starts belong to sign-off's gate-level simulation, which has not been run
+       yet.
    * - R5
      - The sink holds ``m_axis_tready`` low from batch n's first output beat. Batch n frees its heaps, a short batch
        n+1 arrives, and its passes rewrite the token table and the slots from 0, so batch n's early tokens carry batch
@@ -56,20 +57,21 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - serious
      - The token table and slot memory belong to one batch at a time. Batch n+1's first count pass waits for batch
        n's last accepted output beat.
-     - ``test=backpressure``: back-to-back batches with long output stalls and a short second batch.
-       ``test=edges``: a batch whose kept tokens all fall in the last slice.
+     - ``test=stalls``: back-to-back batches with long output stalls and a short second batch, and batches whose
+       kept tokens all fall in the last slice, with a ready and a stalled sink.
    * - R6
      - Batch A (1,024 tokens, epoch 0) leaves token 900 with expert 3. Batch B (100 tokens) never touches word 900.
        Batch C (epoch 0 again) finds the word current, keeps expert 3 and shifts every later offset.
      - serious
      - Every batch runs the offset pass over all eight slices and writes back every word with the current epoch.
-     - ``test=epoch``: batches of 1,024, 100 and 1,024 tokens.
+     - ``test=corners``: batches of 1,024, 100 and 1,024 tokens.
    * - R7
      - EXPERT_BASE is written during batch n. Batch n+1's first beat arrives while slice 7 of batch n streams, and the
        new base relabels batch n's last tokens. BATCH_CYCLES and the epoch are overwritten the same way.
      - minor
      - Each batch latches its configuration at its first beat and carries it, its epoch and its stamp to the end.
-     - ``test=registers``: EXPERT_BASE and CAPACITY written during an overlap, both batches checked.
+     - ``test=config``: EXPERT_BASE and CAPACITY written during a batch and during an overlap of two batches,
+       each batch checked with its own values.
    * - R8
      - Six banks with 32-entry queues. A six-expert bank (experts 10 to 15) needs 30 entries for 9 beats of
        survivors, so ready falls at a fill of 2, and the cycle model puts the batch at up to 12,083 cycles, over the
@@ -91,17 +93,18 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - serious
      - The full bit is set only once the C-th entry's sift-up has finished, in the same update as the settled root,
        and no root from the middle of an insertion is published.
-     - ``test=filter``: the same case with the input held idle after each token, swept over the idle length so that
-       a later token reaches the filter during the sift-up. The model's directed case
+     - ``test=sift``: the same case on one expert, on all experts and across banks, then with 1 to 24 idle cycles
+       before token 63, so that it reaches the filter during token 62's sift-up. The cycle model's directed case
        ``tests/cases/full_bit_sift_up.case``. Random batches never reach this window.
 
 What has been run
 -----------------
 
-Only the cycle model has been run so far. It passes its read checks (R1) and kept-entry checks on random batches at
-6, 7 and 8 banks, reproduces R8 with the original six-bank queue and fails as it should, and passes the S1 case, which
-a copy of the model with the full bit published at the append fails.
+The twelve testbench runs pass on the RTL (sign-off's bench check, 19 s of simulation), and so does the cycle model.
+The cycle model passes its read checks (R1) and kept-entry checks on random batches at 6, 7 and 8 banks, reproduces
+R8 with the original six-bank queue and fails as it should, and passes the S1 case, which a copy of the model with
+the full bit published at the append fails. A copy of the RTL with the full bit published at the append fails
+``test=sift`` (run record "Full bit published at the append"). The workload measures 9,222 cycles against the model's 8,990.
 
-None of the ``test=...`` runs has been run, because the RTL and the testbench are still being written, and the test
-names will be aligned with the testbench's own when it lands. R9 has no check yet, because the routed layout does not
-exist yet.
+Not run yet: the gate-level simulations named under R4, and the grid and IR checks of R9, because the layout is
+not routed yet. The layout picture shows the slot memory's M8 straps only faintly at its size.
