@@ -87,7 +87,7 @@ module sift_engine
   logic [25:0]             root_entry [EXPERT_SLOTS];
   logic [5:0]              heap_size [EXPERT_SLOTS];
   logic [EXPERT_SLOTS-1:0] publish;
-  logic [15:0]             published_key [EXPERT_SLOTS];
+  logic [EXPERT_SLOTS-1:0][15:0] published_key;
   logic [EXPERT_SLOTS-1:0] published_full;
 
   // Active insertion
