@@ -1617,6 +1617,17 @@ module rosetown_ecr_tb;
     return batch;
   endfunction
 
+  // Heap filled by tokens 0 to 62, then a large score that sinks, then one that beats the root it leaves behind
+  function automatic ecr_batch alternating_batch(string label, int first_expert, int last_expert);
+    ecr_batch batch = random_batch(1024, label);
+    for (int e = first_expert; e <= last_expert; e++) begin
+      for (int t = 0; t < 63; t++) batch.score[t][e] = ascending(8 * t);
+      for (int t = 63; t < 1024; t++)
+        batch.score[t][e] = (t % 2) ? ascending(8000 + t) : ascending(8 * ((t - 64) / 2 + 1) + 4);
+    end
+    return batch;
+  endfunction
+
   function automatic ecr_batch filter_batch(string label, int first_expert, int last_expert);
     ecr_batch batch = random_batch(64, label);
     for (int e = first_expert; e <= last_expert; e++) begin
@@ -1671,6 +1682,12 @@ module rosetown_ecr_tb;
     send(ascending_batch("ascending, experts 0 to 3", 0, 3, 0));
     send(ascending_batch("ascending, experts 16 to 19", 16, 19, 1));
     send(ascending_batch("ascending, every expert", 0, 31, 1));
+    wait_idle();
+
+    // A survivor queued behind a replacement must wait for the root that the replacement leaves
+    set_capacity(63);
+    send(alternating_batch("alternating, expert 0", 0, 0));
+    send(alternating_batch("alternating, experts 20 and 21", 20, 21));
     wait_idle();
 
     // Slightly more tokens than C
