@@ -13,7 +13,7 @@ RTL_FILES = rtl/rosetown_pkg.sv $(filter-out rtl/rosetown_pkg.sv,$(sort $(wildca
 SDC_FILES = $(wildcard constraints/*.sdc)
 CHECK_CELLS = tclsh scripts/check_cells.tcl $(LIB)/approved_cells.txt
 
-.PHONY: all lib synth floorplan global place picture flow ci ci-flow equiv early check-setup check-cells-fails \
+.PHONY: all lib synth floorplan global place picture flow ci ci-flow function equiv early check-setup check-cells-fails \
 	check-setup-fails check-supply-fails check-floorplan check-floorplan-fails clean
 .DELETE_ON_ERROR:
 
@@ -209,10 +209,20 @@ $(OUT)/early.log: $(OUT)/3_2_global.def $(SIGNOFF_CONFIG) design.json $(SDC_FILE
 flow: $(OUT)/3_2_global.odb check-setup check-cells-fails check-setup-fails check-supply-fails equiv early \
 	check-floorplan check-floorplan-fails
 
-ci: flow
-
 ci-flow:
 	$(MAKE) THREADS=8 flow
+
+# Sign-off's function checks: the lock, design.json, the bench and its mutants
+
+SIGNOFF_JOBS ?= 8
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# The test command: everything CI runs on a landing
+ci:
+	$(MAKE) function
+	$(MAKE) ci-flow
 
 clean:
 	rm -rf $(OUT)
