@@ -216,7 +216,7 @@ ci-flow:
 
 SIGNOFF_JOBS ?= 8
 
-function:
+function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # The test command: everything CI runs on a landing

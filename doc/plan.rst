@@ -470,6 +470,13 @@ Eight banks keep 10% in hand and six keep 9.8%. The requirements give no limit f
 at 9,965. Without slices, the count pass (1,008 cycles) and the offset pass (512) would run before the slot memory
 starts, and eight banks would need about 10,300 cycles.
 
+The testbench's workload run measures the real figure on the RTL at eight banks: 9,222 cycles for its largest batch
+of four, against the model's 8,990 for its worst seed (sign-off's bench check). The RTL is 2.6% slower. The heap
+bank measured alone spends 4,233 to 4,766 cycles on a batch, a little more than the model's busiest bank, because a
+queue head for the expert being worked on waits while that expert's root can still change. The inversion engine and
+the streamer take about 4,390 cycles from the last bank finishing to the last output beat, against the 4,332 that the
+budget gives them.
+
 The model prints ``MODEL batch_cycles N`` for each bank count, the worst over its seeds, and exits with an error when a
 queue overflows, a heap read returns a stale entry, an expert loses one of its best entries, or the eight-bank or
 six-bank figure exceeds its limit. It was seen to fail on these inputs:
