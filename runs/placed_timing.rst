@@ -48,3 +48,30 @@ The core is 260.550 x 162.810 um (1.6:1), sized from the synthesized area at 51.
 its scan twin's size, and the check reads 52.9% after global placement. Wires are estimated, the clock is
 ideal and the SRAM views are typical-only with doubled derates, so every figure here is an estimate. Hold at
 the fast corner was not run.
+
+Run on 790f66c
+--------------
+
+The root keys of the sift engine became a packed array (for sign-off's mutant prover) and nothing else in the RTL
+changed, so synthesis gave the same 55,953 cells. Placement came out differently, and the functional mode now misses
+by 4.7 ps on one path, well inside the 5% (59 ps) that the trial netlist allows:
+
+=============== ============ ============ ============ ============
+Mode            setup WNS    setup TNS    hold WNS     hold TNS
+=============== ============ ============ ============ ============
+func            -4.7 ps      -4.7 ps      +7.4 ps      0
+shift           +5306.1 ps   0            +4.5 ps      0
+=============== ============ ============ ============ ============
+
+The path is the offset pass of the inversion engine, from a token-table macro's read data (the epoch bit) through
+the count popcount and the running-offset adder into ``run_offset``::
+
+    Startpoint: u_inversion.g_table[0].u_table.u_macro/rd_out[49] (fakeram_256x64), 239.8 ps with its derate
+    ... 11 full adders of the popcount and the offset sum ...
+    Endpoint: u_inversion.run_offset[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    -4.7   slack (VIOLATED)
+
+It is a macro-to-register path of about 860 ps of logic after the macro's 240 ps, and it leans on the token-table
+macros sitting next to the inversion logic. A register between the popcount and the running sum would give it half
+a cycle back at the cost of one cycle per offset-pass step; that change is left for the next RTL round, together
+with the clock tree, which will move every path. The core reads 53.1% utilization after detailed placement.
