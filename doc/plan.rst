@@ -248,7 +248,7 @@ Floorplan
 ---------
 
 The data flow runs from the north edge down to the banks and the south band, and back up to the north edge. The
-outline is a 1.6:1 rectangle, planned at 248 x 155 um (derived below).
+outline is a 1.6:1 rectangle, planned at 248 x 155 um and sized at 260.55 x 162.81 um from the trial netlist (derived below).
 
 ================ ======== ===================================================================================
 Band             Height   Contents
@@ -329,9 +329,16 @@ At 0.36 um2 per scan flop the flops take 4,860 um2, and the other 35,000 cells a
 the cells are about 8,000 um2. The core is then (8,000 + 11,970) / 0.52 = 38,400 um2, or 248 x 155 um.
 
 This is the plan's estimate. The floorplan step computes the outline from the synthesized cell area with the same
-formula, and that figure replaces the estimate here once the RTL has been synthesized, which has not happened yet. The
-outline is fixed at RTL freeze. At the first synthesis ``NUM_BANKS`` is set within 6 to 8 to come nearest 50,000
-cells, and eight are expected to stay, because the queues deepen as the banks get fewer.
+formula, counting every flop at its scan twin's size. The trial netlist (run table, run on 790f66c) synthesizes to
+55,953 cells and 8,871 um2, and the floorplan sizes the core at 260.55 x 162.81 um (42,420 um2) for 51.8%, which
+reads 53.1% after detailed placement. The outline is fixed at RTL freeze.
+
+The first synthesis of the complete RTL gave 79,933 cells, 61,000 of them in the eight heap banks (7,622 each) and
+9,824 in the inversion engine. Fewer banks would not have helped: the same bank synthesized for six banks took
+11,564 cells, so six banks come to about 69,000 cells in the banks alone. ``NUM_BANKS`` therefore stays at 8, and the
+excess was taken out of the units instead. The bank queue now loads each row through its own clock gate, and the
+inversion engine keeps only the entries of the slices it is working on, which brought the banks to about 5,070 cells
+each and the inversion engine to 6,174.
 
 Queue depth and headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,8 +509,8 @@ as written passes it at six, seven and eight banks.
 
 The testbench's workload run prints ``FIGURE batch_cycles N``, the largest over its batches, and the back-to-back
 interval. The measured eight-bank figure must agree with the model's within 5%, and a larger difference means that the
-RTL or the model departs from the schedule above. No such comparison has been made yet, because the RTL and the
-testbench are still being written.
+RTL or the model departs from the schedule above. The comparison is made in the cycle-budget section: 9,222 measured
+against 8,990 modelled, 2.6% apart.
 
 Resets
 ------
@@ -548,6 +555,6 @@ Estimates
 
 Several figures in this plan are estimates and will be replaced as the flow produces real ones. The SRAM timing,
 including the loop budgets and the clock offset of the macro pins, rests on typical-only views with a 10% derate. The
-cell count, cell area, outline and band heights are planning figures until the first synthesis. The macro powers used
-for IR drop are the stated estimates. In the cycle budget, only the bank phase comes from a model run, and the 200
-cycles of the first slice and the 100 cycles of pipeline latency are estimates until the testbench measures the batch.
+cell count, cell area and outline are now those of the trial netlist, and the band heights are the floorplan's. The macro powers used
+for IR drop are the stated estimates. In the cycle budget, the bank phase comes from a model run and the whole batch from the
+testbench, while the split between the first slice's 200 cycles and the 100 cycles of latency is still an estimate.
