@@ -1,0 +1,68 @@
+Sign-off function checks and early run
+======================================
+
+What CI runs of the sign-off command, from a clean clone of 794a272 with an empty home folder, on the machine's
+sign-off 1.6d. The whole of ``.ci/run`` took 577 s and passed.
+
+Function checks
+---------------
+
+``signoff run signoff/rosetown_ecr.toml --only lock,design,bench,mutants``::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 41 s
+    OPEN  mutants      1 of 2 items passed, 385 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    figures: bench_batch_cycles=9222
+    SIGNOFF PARTIAL rosetown_ecr (not signed off): 2 passed; open: mutants; not applicable: lock
+
+The lock is not applicable in a clone outside the project's home, where the locked files can't be found; in the
+project's own checkout it passes (2 of 2). The twelve bench runs took 19 to 21 s of simulation in all.
+
+The control draw passed with 15 of 20 caught (75%, bar 70%). The mutants of the whole design fell one short. The
+first run of the draw had two more survivors, both of which the prover could not model because the published root
+keys were an unpacked array written on per-expert gated clocks. With the keys packed, it proved them equivalent, and
+the draw replaced them.
+
+================================================= ===================================================================
+Survivor                                          Why no output changes
+================================================= ===================================================================
+2: bank 7's end mark stuck at 1                   A bank reports done only with an empty queue and an idle engine.
+                                                  Every bank's end mark comes with the batch's last survivors, and the
+                                                  inversion engine waits for all eight, so bank 7 can't be read early.
+13: an odd macro's enable stuck at 1              The macro reads while idle, and no read data is used unless a read
+                                                  was asked for.
+16: scan_en stuck at 0 in a clock gate's test     Functional mode holds scan_en at 0.
+enable
+22: the root-stability wait compares the level    The wait moves from level 0 to level 1 of a sift-down, one cycle
+with its low bit inverted                         later, and the root it guards is already settled by then. The sift
+                                                  run's alternating batches (a large score, then one that beats the
+                                                  root it leaves behind) pass on a copy of the RTL with this change.
+30: bit 9 of the sinking entry's tie-break        The entry that sinks is always the newest token, so a tie with a
+                                                  child always goes the same way whatever bit 9 says.
+================================================= ===================================================================
+
+These stay listed in ``signoff/pending``. The control survivors (97, 99, 100, 101 and 104) are in the streamer's and
+the inversion engine's idle flags, which only hold a clock gate open, the start of the slice counter and a sift start
+condition. They were not analysed further, because the control draw passes.
+
+Early run
+---------
+
+``signoff run signoff/rosetown_ecr.toml --early build/rosetown_ecr/3_2_global.def``::
+
+    PASS  placement    2 of 2 items passed, 8 s
+            note: only taps were judged, by the rows and by the 59516 of 59855 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 132 s
+    PASS  constrained  19 of 19 items passed, 132 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_reg_n
+    PASS  sdc          21 of 21 items passed, 132 s
+    figures: timed_endpoints=66478 exceptions=16 excepted_endpoints=4376 max_delays_ns=16.176
+    SIGNOFF PARTIAL rosetown_ecr (not signed off): 4 passed; not applicable: lock
+
+The flow's own checks in the same run passed: every netlist and DEF on the approved list (55,974 instances in
+synthesis, 65,355 after global placement), no untimed endpoint or unmatched constraint in either mode, no unconnected
+supply pin, equivalence of the global placement netlist with the RTL proved, and the floorplan check (52.9%
+utilization, macro sides and orientations, pin order, eight chains of 2,235 to 2,238 flops in ``clk_core`` and 80 in
+``clk_reg``, signals on M2 to M7, supplies on M1, M2, M8 and M9). Each check's failing case failed as it should.
