@@ -9,7 +9,6 @@ Function checks
 
 ``signoff run signoff/rosetown_ecr.toml --only lock,design,bench,mutants``::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 8 s
     PASS  bench        16 of 16 items passed, 41 s
     OPEN  mutants      1 of 2 items passed, 385 s
@@ -17,8 +16,8 @@ Function checks
     figures: bench_batch_cycles=9222
     SIGNOFF PARTIAL rosetown_ecr (not signed off): 2 passed; open: mutants; not applicable: lock
 
-The lock is not applicable in a clone outside the project's home, where the locked files can't be found; in the
-project's own checkout it passes (2 of 2). The twelve bench runs took 19 to 21 s of simulation in all.
+The lock check (left out above) was not applicable in a clone outside the project's home, where the locked files
+can't be found. In the project's own checkout it passes, 2 of 2. The twelve bench runs took 19 to 21 s of simulation in all.
 
 The control draw passed with 15 of 20 caught (75%, bar 70%). The mutants of the whole design fell one short. The
 first run of the draw had two more survivors, both of which the prover could not model because the published root
