@@ -212,12 +212,12 @@ flow: $(OUT)/3_2_global.odb check-setup check-cells-fails check-setup-fails chec
 ci-flow:
 	$(MAKE) THREADS=8 flow
 
-# Sign-off's function checks: the lock, design.json, the bench and its mutants
+# Sign-off's function checks: the lock, design.json, the bench, its coverage and its mutants
 
 SIGNOFF_JOBS ?= 8
 
 function: lib
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # The test command: everything CI runs on a landing
 ci:
