@@ -28,8 +28,9 @@ The register master must follow the four-phase rules of the Rosetown-ECR interfa
 holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it sees ``reg_ack``, lowers ``reg_req`` for at
 least one ``clk_reg`` cycle before the next request, and takes read data in the ``reg_ack`` cycle. An access takes
 about ten ``clk_reg`` cycles, and longer while the core is in reset, because the request then waits. A request lost to a
-register-port reset gets no acknowledge and must be repeated by the master, which should also treat a write
-acknowledged just before a core reset as possibly undone.
+register-port reset gets no acknowledge and must be repeated by the master. A write acknowledged before a core reset
+ends, or within three ``clk_reg`` cycles after, may have been undone by it, so the master writes the configuration
+again after a core reset.
 
 The ID register reads 0x45430801 at eight banks, and its bits 11:8 give the bank count that was built.
 
@@ -67,7 +68,8 @@ Test
 ----
 
 The block has eight scan chains, with ``scan_in`` and ``scan_out`` bit i as chain i. Chains 0 to 6 shift on
-``clk_core`` and chain 7 on ``clk_reg``, and each holds about 1,900 flops or fewer. Shift runs at 100 MHz with 4.0 ns
+``clk_core`` and chain 7 on ``clk_reg``. In the trial netlist the ``clk_core`` chains hold 2,235 to 2,238 flops each
+and chain 7 holds 80. Shift runs at 100 MHz with 4.0 ns
 allowed outside the block on each scan port. The two reset synchronizers are the only flops outside the chains.
 
 Hand-off views
@@ -81,10 +83,11 @@ LEF                abstract with pins, blockages and supply straps       not bui
 Liberty            block timing at SS, TT and FF in ``func`` mode        not built yet
 netlist            final Verilog netlist with scan stitched               not built yet
 SPEF               extracted parasitics of the routed block              not built yet
-SDC                the block's constraints by mode (``func``, ``shift``) not built yet
-pin order          north and west edge order as above                    not built yet
+SDC                the block's constraints by mode (``func``, ``shift``) committed
+pin order          north and west edge order as above                    committed
 ================== ===================================================== ==============
 
-The views are built from the routed layout by the repository's Makefile and are not committed. None has been built
-yet, because the flow has not produced a routed layout. The macros have typical-only timing views, so the block's
+The layout views are built from the routed layout by the repository's Makefile and are not committed. None has been
+built yet, because the flow has not produced a routed layout. The constraints and the pin order are source files of
+the flow and are committed with it. The macros have typical-only timing views, so the block's
 Liberty arcs through the SRAMs will be estimates.
