@@ -115,7 +115,7 @@ module inversion
   logic        close_pending;
   logic [11:0] close_end;
   logic [10:0] run_offset;
-  logic [6:0]  off_cnt;
+  logic [5:0]  off_cnt;
   logic        sweep_end;
   logic        offset_end;
   logic [3:0]  next_slice;
@@ -224,19 +224,20 @@ module inversion
   logic [63:0] count_word [MACROS];
 
   // Offset pass
-  logic        off_low_read;
-  logic        off_high_read;
-  logic        off_low_write;
-  logic        off_high_write;
+  logic        off_write;
+  logic        off_load;
+  logic        off_gclk;
+  logic [MACROS-1:0] off_fresh;
   logic [31:0] off_bitmap [MACROS];
   logic [5:0]  off_count [MACROS];
+  logic [7:0]  off_below [MACROS];
   logic [10:0] off_offset [MACROS];
 
   // Sequencer
 
   assign start = (phase == IDLE) & pend_valid & (&bank_done_q) & ~stream_owed;
   assign next_slice = slice + 4'd1;
-  assign offset_end = (phase == OFFSET) & (off_cnt == 7'd64);
+  assign offset_end = (phase == OFFSET) & (off_cnt == 6'd63);
 
   assign sweep_end = (phase == HEAP) & (accept_step == STEP_W'(READS)) & (count_mask == '0) & (scatter_mask == '0)
                      & queue_empty & ~(|lane_read_q) & ~(|lane_write_q) & ~read_stage_valid & ~in_flight
@@ -291,7 +292,7 @@ module inversion
         end
 
         OFFSET: begin
-          off_cnt <= off_cnt + 7'd1;
+          off_cnt <= off_cnt + 6'd1;
           if (offset_end) begin
             slice <= next_slice;
             off_cnt <= '0;
@@ -330,10 +331,8 @@ module inversion
     if (phase == HEAP && sweep_end) begin
       close_end <= {1'b0, run_offset};
     end
-    if (off_low_write) begin
-      run_offset <= run_offset + 11'(off_count[0]) + 11'(off_count[1]);
-    end else if (off_high_write) begin
-      run_offset <= run_offset + 11'(off_count[2]) + 11'(off_count[3]);
+    if (off_write) begin
+      run_offset <= off_offset[MACROS-1] + 11'(off_count[MACROS-1]);
     end
   end
 
@@ -751,18 +750,42 @@ module inversion
   assign slot_write_valid = out_fill != '0;
 
   // Offset pass
-  // Macros 0 and 1 read on even cycles and macros 2 and 3 on odd ones, and each write follows its read, so two
-  // tokens a cycle get their count and offset in token order straight from the read data.
-  assign off_low_read = (phase == OFFSET) & ~off_cnt[0] & ~off_cnt[6];
-  assign off_high_read = (phase == OFFSET) & off_cnt[0];
-  assign off_low_write = (phase == OFFSET) & off_cnt[0];
-  assign off_high_write = (phase == OFFSET) & ~off_cnt[0] & (off_cnt != '0);
+  // The four macros work in step, in groups of four cycles that read words 2g and 2g+1 and then write them back. We
+  // register each word's bitmap and count between the read and the running sum, so the macro read data never reaches
+  // the adders or the write data in the same cycle. Each write cycle then offsets four tokens in token order.
+  assign off_write = (phase == OFFSET) & off_cnt[1];
+  assign off_load = (phase == OFFSET) & (off_cnt[1] ^ off_cnt[0]);
 
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (rst | off_load),
+    .test_enable (test_en),
+    .gated_clk   (off_gclk)
+  );
+
+  // Stale words count as empty
+  // We mask the count after the popcount rather than the bitmap before it, which keeps the epoch compare and its
+  // fan-out of 32 off the adder tree.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      off_bitmap[m] = (table_rdata[m][49] == epoch) ? table_rdata[m][31:0] : '0;
-      off_count[m] = popcount32(off_bitmap[m]);
-      off_offset[m] = (m % 2 == 0) ? run_offset : run_offset + 11'(off_count[m - 1]);
+      off_fresh[m] = table_rdata[m][49] == epoch;
+    end
+  end
+
+  always_ff @(posedge off_gclk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      off_bitmap[m] <= table_rdata[m][31:0] & {32{off_fresh[m]}};
+      off_count[m] <= popcount32(table_rdata[m][31:0]) & {6{off_fresh[m]}};
+    end
+  end
+
+  always_comb begin
+    off_below[0] = '0;
+    for (int m = 1; m < MACROS; m++) begin
+      off_below[m] = off_below[m - 1] + 8'(off_count[m - 1]);
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      off_offset[m] = run_offset + 11'(off_below[m]);
     end
   end
 
@@ -780,15 +803,10 @@ module inversion
           table_addr[m] = sweep_addr;
         end
         OFFSET: begin
-          if ((m < 2) ? off_low_write : off_high_write) begin
-            table_ce[m] = 1'b1;
-            table_we[m] = 1'b1;
-            table_addr[m] = {slice[2:0], (m < 2) ? off_cnt[5:1] : off_cnt[5:1] - 5'd1};
-            table_wdata[m] = {14'd0, epoch, off_offset[m], off_count[m], off_bitmap[m]};
-          end else if ((m < 2) ? off_low_read : off_high_read) begin
-            table_ce[m] = 1'b1;
-            table_addr[m] = {slice[2:0], off_cnt[5:1]};
-          end
+          table_ce[m] = 1'b1;
+          table_we[m] = off_write;
+          table_addr[m] = {slice[2:0], off_cnt[5:2], off_cnt[0]};
+          table_wdata[m] = {14'd0, epoch, off_offset[m], off_count[m], off_bitmap[m]};
         end
         HEAP: begin
           if (lane_write_q[m]) begin
