@@ -248,7 +248,7 @@ Floorplan
 ---------
 
 The data flow runs from the north edge down to the banks and the south band, and back up to the north edge. The
-outline is a 1.6:1 rectangle, planned at 248 x 155 um and sized at 260.55 x 162.81 um from the trial netlist (derived below).
+outline is a 1.6:1 rectangle, planned at 248 x 155 um and sized at 260.98 x 163.08 um from the trial netlist (derived below).
 
 ================ ======== ===================================================================================
 Band             Height   Contents
@@ -329,16 +329,16 @@ At 0.36 um2 per scan flop the flops take 4,860 um2, and the other 35,000 cells a
 the cells are about 8,000 um2. The core is then (8,000 + 11,970) / 0.52 = 38,400 um2, or 248 x 155 um.
 
 This is the plan's estimate. The floorplan step computes the outline from the synthesized cell area with the same
-formula, counting every flop at its scan twin's size. The trial netlist (run table, run on 790f66c) synthesizes to
-55,953 cells and 8,871 um2, and the floorplan sizes the core at 260.55 x 162.81 um (42,420 um2) for 51.8%, which
-reads 53.1% after detailed placement. The outline is fixed at RTL freeze.
+formula, counting every flop at its scan twin's size. The trial netlist (run table, run on cf555e1) synthesizes to
+56,695 cells and 8,950 um2, and the floorplan sizes the core at 260.98 x 163.08 um (42,561 um2) for 51.9%, which
+reads 53.2% after detailed placement. The outline is fixed at RTL freeze.
 
 The first synthesis of the complete RTL gave 79,933 cells, 61,000 of them in the eight heap banks (7,622 each) and
 9,824 in the inversion engine. Fewer banks would not have helped: the same bank synthesized for six banks took
 11,564 cells, so six banks come to about 69,000 cells in the banks alone. ``NUM_BANKS`` therefore stays at 8, and the
 excess was taken out of the units instead. The bank queue now loads each row through its own clock gate, and the
-inversion engine keeps only the entries of the slices it is working on, which brought the banks to about 5,070 cells
-each and the inversion engine to 6,174.
+inversion engine keeps only the entries of the slices it is working on, which brought the banks to about 5,240 cells
+each and the inversion engine to about 5,700.
 
 Queue depth and headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,3 +75,49 @@ It is a macro-to-register path of about 860 ps of logic after the macro's 240 ps
 macros sitting next to the inversion logic. A register between the popcount and the running sum would give it half
 a cycle back at the cost of one cycle per offset-pass step; that change is left for the next RTL round, together
 with the clock tree, which will move every path. The core reads 53.1% utilization after detailed placement.
+
+Run on cf555e1
+--------------
+
+The offset pass of the inversion engine now registers each word's epoch-qualified bitmap and count after the
+token-table read and adds the running sum a cycle later, so the path above is split in two. Its synthesis estimate
+went from -47.5 ps to +61 ps and +98 ps for the two halves, at a cost of no more than 2 cycles per batch. The
+synthesized netlist grew by 742 cells (152 new flops and a clock gate, and synthesis moved the rest), and the
+floorplan sized the core at 260.98 x 163.08 um for 51.9%, which reads 53.2% after detailed placement.
+
+=============== ============ ============ ============ ============
+Mode            setup WNS    setup TNS    hold WNS     hold TNS
+=============== ============ ============ ============ ============
+func            +26.0 ps     0            +8.5 ps      0
+shift           +5357.9 ps   0            +4.5 ps      0
+=============== ============ ============ ============ ============
+
+The worst functional path is back in heap bank 7, from the queue's read row register to the sift engine's
+write-buffer hit flag, the same path as in the second run::
+
+    Startpoint: g_bank[7].u_bank.u_queue.read_row[1]$_SDFFE_PP0P_ (SDFHx4_ASAP7_75t_SL)
+    Endpoint: g_bank[7].u_bank.u_engine.buffer_hit[1]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_SL)
+    26.0   slack (MET)
+
+This path decides whether the queue head's first read hits a buffered write. In the report it runs from the
+queue's registered read row through the select of the head entry (about 12 gates), two full adders that form the
+macro address, and an XOR and OR compare with the buffered write's address into the hit flag. The next endpoints are the same flag in banks 6 and 1 and the address
+pins of the heap macros. Cells of this run, from synthesis and after detailed placement (taps and fill left out):
+
+================== ========= ========= =======
+Unit               synthesis placement flops
+================== ========= ========= =======
+heap banks (8)     41,896    41,771    10,920
+inversion          5,715     5,754     1,597
+ingress            2,679     2,677     1,230
+crossbar           2,250     2,250     1,280
+streamer           2,156     2,146     582
+register file      749       749       200
+register port      202       202       80
+resets             6         8         4
+top, ports, repair 1,042     5,883     0
+total              56,695    61,440    15,893
+================== ========= ========= =======
+
+Of the placed cells 4,746 (7.7%) are SLVT. Wires are estimated, the clock is ideal and the SRAM views are
+typical-only with doubled derates, so every figure here is an estimate. Hold at the fast corner was not run.

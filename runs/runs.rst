@@ -14,6 +14,8 @@ smaller bank and        placement +39.5 ps         0                +9.1 / +3.3 
 inversion, 1b05a4f                                                                           run
 packed root keys,       placement -4.7 ps          -4.7 ps          +7.4 / +4.5 ps not run   not   42,420 (8,871)
 790f66c                                                                                      run
+pipelined offset pass,  placement +26.0 ps         0                +8.5 / +4.5 ps not run   not   42,561 (8,950)
+cf555e1                                                                                      run
 ======================= ========= ================ ================ ============== ========= ===== ==================
 
 Hold is given as func / shift. Shift setup has over 5 ns of slack in every run. The first run used the RTL of the

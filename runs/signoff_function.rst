@@ -1,41 +1,48 @@
 Sign-off function checks and early run
 ======================================
 
-What CI runs of the sign-off command, from a clean clone of 794a272 with an empty home folder, on the machine's
-sign-off 1.6d. The whole of ``.ci/run`` took 577 s and passed.
+What CI runs of the sign-off command, from a clean clone with an empty home folder, on the machine's sign-off 1.6d.
+The first run was on 794a272, and the second on cf555e1, after the inversion engine's offset pass gained a pipeline
+stage. The whole of ``.ci/run`` passed both times, in 577 s and (with coverage added) 649 s.
 
 Function checks
 ---------------
 
-``signoff run signoff/rosetown_ecr.toml --only lock,design,bench,mutants``::
+``signoff run signoff/rosetown_ecr.toml --only lock,design,bench,coverage,mutants`` on cf555e1::
 
     PASS  design       14 of 14 items passed, 8 s
-    PASS  bench        16 of 16 items passed, 41 s
-    OPEN  mutants      1 of 2 items passed, 385 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  coverage     3 of 3 items passed, 62 s
+            note: 7 points in constant functions, or in code that constants switch off, are not counted
+    OPEN  mutants      1 of 2 items passed, 406 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
     figures: bench_batch_cycles=9222
-    SIGNOFF PARTIAL rosetown_ecr (not signed off): 2 passed; open: mutants; not applicable: lock
+    SIGNOFF PARTIAL rosetown_ecr (not signed off): 3 passed; open: mutants; not applicable: lock
+
+Coverage is 99.8% of lines and 99.3% of branches (run in the project's checkout on 12abafd, whose RTL differs only
+in the offset pass).
 
 The lock check (left out above) was not applicable in a clone outside the project's home, where the locked files
 can't be found. In the project's own checkout it passes, 2 of 2. The twelve bench runs took 19 to 21 s of simulation in all.
 
-The control draw passed with 15 of 20 caught (75%, bar 70%). The mutants of the whole design fell one short. The
-first run of the draw had two more survivors, both of which the prover could not model because the published root
-keys were an unpacked array written on per-expert gated clocks. With the keys packed, it proved them equivalent, and
-the draw replaced them.
+The control draw passed with 15 of 20 caught (75%, bar 70%). The mutants of the whole design fell one short in
+every run. An early run had survivors that the prover could not model, because the published root keys were an
+unpacked array written on per-expert gated clocks. With the keys packed it proved some survivors equivalent, and the
+draw replaced them. The RTL change of cf555e1 moved the draw a little: the root-stability survivor below was proved
+equivalent there, and bank 0's end-seen flag came back.
 
 ================================================= ===================================================================
 Survivor                                          Why no output changes
 ================================================= ===================================================================
-2: bank 7's end mark stuck at 1                   A bank reports done only with an empty queue and an idle engine.
-                                                  Every bank's end mark comes with the batch's last survivors, and the
-                                                  inversion engine waits for all eight, so bank 7 can't be read early.
+2: bank 7's end mark stuck at 1, and             A bank reports done only with an empty queue and an idle engine.
+8: bank 0's end-seen flag stuck at 1              Every bank's end mark comes with the batch's last survivors, and the
+                                                  inversion engine waits for all eight, so no bank can be read early.
 13: an odd macro's enable stuck at 1              The macro reads while idle, and no read data is used unless a read
                                                   was asked for.
 16: scan_en stuck at 0 in a clock gate's test     Functional mode holds scan_en at 0.
 enable
-22: the root-stability wait compares the level    The wait moves from level 0 to level 1 of a sift-down, one cycle
-with its low bit inverted                         later, and the root it guards is already settled by then. The sift
+22 (794a272 only): the root-stability wait       The wait moves from level 0 to level 1 of a sift-down, one cycle
+compares the level with its low bit inverted      later, and the root it guards is already settled by then. The sift
                                                   run's alternating batches (a large score, then one that beats the
                                                   root it leaves behind) pass on a copy of the RTL with this change.
 30: bit 9 of the sinking entry's tie-break        The entry that sinks is always the newest token, so a tie with a
