@@ -47,9 +47,9 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - serious
      - Every clock gate's enable is forced on while its domain is in reset, and the minimum reset length counts the
        gate's latency.
-     - ``test=reset_core`` resets with every unit idle, then checks a batch. The same runs on the synthesized
-       netlist from random and all-ones starts belong to sign-off's gate-level simulation, which has not been run
-       yet.
+     - ``test=reset_core`` resets with every unit idle, then checks a batch. Sign-off's gate-level simulation runs
+       every bench run on the synthesized netlist from three random starts and from all ones, and all pass (run
+       record "Gate-level simulation of the synthesized netlist"). The final netlist waits for routing.
    * - R5
      - The sink holds ``m_axis_tready`` low from batch n's first output beat. Batch n frees its heaps, a short batch
        n+1 arrives, and its passes rewrite the token table and the slots from 0, so batch n's early tokens carry batch
@@ -106,5 +106,5 @@ R8 with the original six-bank queue and fails as it should, and passes the S1 ca
 the full bit published at the append fails. A copy of the RTL with the full bit published at the append fails
 ``test=sift`` (run record "Full bit published at the append"). The workload measures 9,222 cycles against the model's 8,990.
 
-Not run yet: the gate-level simulations named under R4, and the grid and IR checks of R9, because the layout is
-not routed yet. The layout picture shows the slot memory's M8 straps only faintly at its size.
+The gate-level simulation of R4 has run on the synthesized netlist and passes. Not run yet: the same on the final
+netlist, and the grid and IR checks of R9, because the layout is not routed yet. The layout picture shows the slot memory's M8 straps only faintly at its size.

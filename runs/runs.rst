@@ -28,3 +28,5 @@ Records
 * "Core M8 straps": why the core straps on M8 are thin.
 * "CI flow": what CI runs and how long it takes.
 * "Full bit published at the append": the filter case of the second plan review, and the failing copy of the RTL.
+* "Sign-off function checks and early run": CI's sign-off excerpts and the surviving mutants.
+* "Gate-level simulation of the synthesized netlist": every bench run from random and all-ones starts.
