@@ -13,9 +13,9 @@ Each takes about a second.
 Variant                                   Grid generator                                   Rails' V2
 ========================================= ================================================ ==========
 no core M8 (before)                       built, both nets connected                       11,564
-1.6 um straps at 10.8 um, M8-M9 joined    PDN-0179 after 115 PDN-0178 "Remaining channel"  none
+1.6 um straps at 10.8 um, M8-M9 joined    PDN-0179 after 115 channel warnings (PDN-0178)   none
 0.36 um straps over a rail of their net   PDN-0179 after 93 channels (the rail below and   none
-                                          its neighbours of the same net lose their stacks)
+                                          its same-net neighbours lose their stacks)
 as above, with M2-M8 joined               builds above the token tables, but each strap    (see text)
                                           gets a 268 um bar of vias on M3 to M7
 0.12 um straps midway between two rails   built, both nets connected                       11,564

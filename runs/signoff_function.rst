@@ -19,35 +19,31 @@ Function checks
     figures: bench_batch_cycles=9222
     SIGNOFF PARTIAL rosetown_ecr (not signed off): 3 passed; open: mutants; not applicable: lock
 
-Coverage is 99.8% of lines and 99.3% of branches (run in the project's checkout on 12abafd, whose RTL differs only
-in the offset pass).
+Coverage is 99.8% of lines and 99.3% of branches.
 
 The lock check (left out above) was not applicable in a clone outside the project's home, where the locked files
-can't be found. In the project's own checkout it passes, 2 of 2. The twelve bench runs took 19 to 21 s of simulation in all.
+can't be found. In the project's own checkout it passes, 2 of 2. The twelve bench runs took 19 to 21 s of simulation
+in all.
 
 The control draw passed with 15 of 20 caught (75%, bar 70%). The mutants of the whole design fell one short in
 every run. An early run had survivors that the prover could not model, because the published root keys were an
 unpacked array written on per-expert gated clocks. With the keys packed it proved some survivors equivalent, and the
-draw replaced them. The RTL change of cf555e1 moved the draw a little: the root-stability survivor below was proved
-equivalent there, and bank 0's end-seen flag came back.
+draw replaced them. The RTL change of cf555e1 moved the outcomes a little: the root-stability mutant (22), a survivor on
+794a272, was caught there by the ``corners`` run, and bank 0's end-seen flag (8), proved equivalent on 794a272, was
+left undecided and survived. The survivors, with the reasoning for each (none is proved):
 
-================================================= ===================================================================
-Survivor                                          Why no output changes
-================================================= ===================================================================
-2: bank 7's end mark stuck at 1, and             A bank reports done only with an empty queue and an idle engine.
-8: bank 0's end-seen flag stuck at 1              Every bank's end mark comes with the batch's last survivors, and the
-                                                  inversion engine waits for all eight, so no bank can be read early.
-13: an odd macro's enable stuck at 1              The macro reads while idle, and no read data is used unless a read
-                                                  was asked for.
-16: scan_en stuck at 0 in a clock gate's test     Functional mode holds scan_en at 0.
-enable
-22 (794a272 only): the root-stability wait       The wait moves from level 0 to level 1 of a sift-down, one cycle
-compares the level with its low bit inverted      later, and the root it guards is already settled by then. The sift
-                                                  run's alternating batches (a large score, then one that beats the
-                                                  root it leaves behind) pass on a copy of the RTL with this change.
-30: bit 9 of the sinking entry's tie-break        The entry that sinks is always the newest token, so a tie with a
-                                                  child always goes the same way whatever bit 9 says.
-================================================= ===================================================================
+* 2 and 8, bank 7's end mark stuck at 1 and bank 0's end-seen flag stuck at 1. A bank reports done only with an
+  empty queue and an idle engine. Every bank's end mark comes with the batch's last survivors, and the inversion
+  engine waits for all eight, so no bank can be read early.
+* 13, an odd macro's enable stuck at 1. The macro reads while idle, and no read data is used unless a read was asked
+  for.
+* 16, scan_en stuck at 0 in a clock gate's test enable. Functional mode holds scan_en at 0.
+* 22 (a survivor on 794a272 only), the root-stability wait comparing the level with its low bit inverted. We took
+  it for a one-cycle change of the wait and added alternating batches to the sift run (a large score, then one that
+  beats the root it leaves behind), which a copy of the RTL with this change passed. On cf555e1 the ``corners`` run
+  catches it, so it does change outputs, and the reasoning above was wrong for it.
+* 30, bit 9 of the sinking entry's tie-break. The entry that sinks is always the newest token, so a tie with a child
+  always goes the same way whatever bit 9 says.
 
 These stay listed in ``signoff/pending``. The control survivors (97, 99, 100, 101 and 104) are in the streamer's and
 the inversion engine's idle flags, which only hold a clock gate open, the start of the slice counter and a sift start
