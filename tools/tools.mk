@@ -14,3 +14,6 @@ VIEWER = openroad -exit -no_init -no_splash
 
 EQUIV_RUN = tools/equiv.sh
 EQUIV_FILES = tools/equiv.sh tools/equiv_job.yaml
+
+# Router hooks for the options and steps of its own
+export PNR_HOOKS = tools/pnr_hooks.tcl
