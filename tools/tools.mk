@@ -17,3 +17,7 @@ EQUIV_FILES = tools/equiv.sh tools/equiv_job.yaml
 
 # Router hooks for the options and steps of its own
 export PNR_HOOKS = tools/pnr_hooks.tcl
+
+# Gate-level simulation, zero delay in four states from an unknown start: $(call GATE_SIM,TOP,FILE_LIST,FILES)
+GATE_SIM_THREADS = 4
+GATE_SIM = $(SIM) sim -nospecify --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) --seed 1 --top $(1) -f $(2) $(3)
