@@ -1,0 +1,51 @@
+# Gate-level simulations of the layout netlist
+
+ifndef GATE_SIM
+include tools/tools.mk
+endif
+
+NETLIST ?= build/rosetown_ecr/final.v
+GATE_SIM_DIR = build/gate_sim
+GATE_SIM_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
+GATE_SIM_RUN = $(GATE_SIM_DIR)/$(basename $(notdir $(NETLIST)))
+
+.PHONY: scan-shift scan-shift-fails
+
+# Cell models and chain trace for one netlist
+
+$(GATE_SIM_RUN)/models.f: $(NETLIST) tb/gate/cell_models.sh
+	@mkdir -p $(@D)
+	sh tb/gate/cell_models.sh $(GATE_SIM_KIT) $(@D)/cells $(NETLIST) $@.tmp
+	printf '%s\n' $(NETLIST) >> $@.tmp
+	mv $@.tmp $@
+
+# A chain that fails the trace gets a row of -1, so the simulation still runs and reports what it sees
+$(GATE_SIM_RUN)/chains.txt: $(NETLIST) scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chains.tcl $(NETLIST) $@.tmp > $(GATE_SIM_RUN)/trace.log; \
+	status=$$?; cat $(GATE_SIM_RUN)/trace.log; \
+	test -s $@.tmp && mv $@.tmp $@ && echo $$status > $(GATE_SIM_RUN)/trace.status
+
+# Scan shift at 100 MHz, which passes only when both the trace and the simulation pass
+
+scan-shift: $(GATE_SIM_RUN)/models.f $(GATE_SIM_RUN)/chains.txt tb/gate/scan_shift_tb.sv
+	$(call GATE_SIM,scan_shift_tb,$<,tb/gate/scan_shift_tb.sv) +chains=$(GATE_SIM_RUN)/chains.txt \
+		> $(GATE_SIM_RUN)/scan_shift.log 2>&1; \
+	status=$$?; grep -E "PASS|FAIL|error" $(GATE_SIM_RUN)/scan_shift.log; \
+	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(GATE_SIM_RUN)/scan_shift.log && \
+	test "$$(cat $(GATE_SIM_RUN)/trace.status)" -eq 0
+
+# Two broken copies: one scan input moved past a flop, and one flop whose scan enable is tied low
+BROKEN_SCAN = relink scan_enable
+
+scan-shift-fails: $(NETLIST)
+	@for fault in $(BROKEN_SCAN); do \
+		copy=$(GATE_SIM_DIR)/broken_$$fault.v; \
+		tclsh tests/cases/broken_scan_chain.tcl $$fault $(NETLIST) $$copy || exit 1; \
+		if $(MAKE) --no-print-directory -f gate_sim.mk scan-shift NETLIST=$$copy; then \
+			echo "the shift check passed a netlist with a broken chain ($$fault)"; exit 1; \
+		fi; \
+		grep -q "FAIL chain 3" $(GATE_SIM_DIR)/broken_$$fault/scan_shift.log || { \
+			echo "the simulation did not fail chain 3 ($$fault)"; exit 1; }; \
+		echo "broken chain ($$fault) fails as it should"; \
+	done
