@@ -1,4 +1,4 @@
-# Gate-level simulations of the layout netlist
+# Gate-level simulations of the layout netlist: scan shift and four-state reset
 
 ifndef GATE_SIM
 include tools/tools.mk
@@ -9,7 +9,7 @@ GATE_SIM_DIR = build/gate_sim
 GATE_SIM_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
 GATE_SIM_RUN = $(GATE_SIM_DIR)/$(basename $(notdir $(NETLIST)))
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails xprop xprop-fails
 
 # Cell models and chain trace for one netlist
 
@@ -49,3 +49,17 @@ scan-shift-fails: $(NETLIST)
 			echo "the simulation did not fail chain 3 ($$fault)"; exit 1; }; \
 		echo "broken chain ($$fault) fails as it should"; \
 	done
+
+# Four-state reset from an unknown state
+
+xprop: $(GATE_SIM_RUN)/models.f tb/gate/xprop_tb.sv
+	$(call GATE_SIM,xprop_tb,$<,tb/gate/xprop_tb.sv) > $(GATE_SIM_RUN)/xprop.log 2>&1; \
+	status=$$?; grep -vE "^\s*$$" $(GATE_SIM_RUN)/xprop.log | tail -30; \
+	test $$status -eq 0 && grep -q "^XPROP PASS" $(GATE_SIM_RUN)/xprop.log
+
+# A copy whose register-port state flops have lost their reset. reg_ack must be among the failures, so that a
+# failure elsewhere does not count.
+xprop-fails: $(NETLIST)
+	tclsh tests/cases/cut_reset.tcl $(NETLIST) $(GATE_SIM_DIR)/cut_reset.v
+	! $(MAKE) --no-print-directory -f gate_sim.mk xprop NETLIST=$(GATE_SIM_DIR)/cut_reset.v
+	grep -q "FAIL reg_ack" $(GATE_SIM_DIR)/cut_reset/xprop.log
