@@ -153,4 +153,5 @@ file mkdir [file dirname $copy]
 set channel [open $copy w]
 puts -nonewline $channel $text
 close $channel
-puts "$rewired reset inputs of [dict size $cone] cells in the D cones of $targets cut, [dict size $copies] reset gates copied"
+puts "$rewired reset inputs cut in [dict size $cone] cells of the D cones of $targets,\
+    [dict size $copies] reset gates copied"
