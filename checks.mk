@@ -1,15 +1,20 @@
 # Own checks on a layout and its netlist, with their bad inputs
 
+DB ?= $(OUT)/final.odb
 NETLIST ?= $(OUT)/final.v
+HOLD_LIST_DIR ?= $(OUT)
 CASE_DIR = build/own_checks
 
-# The netlist is no prerequisite, because this file is read before OUT is set. A missing one fails
-# the check.
+# The layout and netlist are no prerequisites, because this file is read before OUT is set. A missing one
+# fails the check.
 
-.PHONY: check-vt-share check-vt-share-fails
+.PHONY: check-vt-share check-hold-buffers check-vt-share-fails check-hold-buffers-fails
 
 check-vt-share:
 	env CHECK_NETLIST=$(NETLIST) $(PNR_RUN) scripts/check_vt_share.tcl
+
+check-hold-buffers:
+	env CHECK_DB=$(DB) HOLD_LIST_DIR=$(HOLD_LIST_DIR) $(PNR_RUN) scripts/check_hold_buffers.tcl
 
 # Each check must reject its bad input with the FAIL line named
 check-vt-share-fails:
@@ -18,3 +23,11 @@ check-vt-share-fails:
 	! env CHECK_NETLIST=$(CASE_DIR)/slvt_netlist.v $(PNR_RUN) scripts/check_vt_share.tcl > $(CASE_DIR)/check_vt_share_fails.log
 	cat $(CASE_DIR)/check_vt_share_fails.log
 	grep -q "^FAIL SLVT share" $(CASE_DIR)/check_vt_share_fails.log
+
+check-hold-buffers-fails:
+	@mkdir -p $(CASE_DIR)
+	env CHECK_DB=$(DB) HOLD_LIST_DIR=$(HOLD_LIST_DIR) $(PNR_RUN) tests/cases/extra_hold_buffers.tcl
+	! env CHECK_DB=$(CASE_DIR)/extra_hold_buffers.odb HOLD_LIST_DIR=$(CASE_DIR)/extra_hold_buffers $(PNR_RUN) \
+		scripts/check_hold_buffers.tcl > $(CASE_DIR)/check_hold_buffers_fails.log
+	cat $(CASE_DIR)/check_hold_buffers_fails.log
+	grep -q "^FAIL hold buffers .* of the logic cell area" $(CASE_DIR)/check_hold_buffers_fails.log
