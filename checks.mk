@@ -2,19 +2,25 @@
 
 DB ?= $(OUT)/final.odb
 NETLIST ?= $(OUT)/final.v
+STAGE ?= final
 HOLD_LIST_DIR ?= $(OUT)
 CASE_DIR = build/own_checks
+SPEF_ENV = $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS)) $(if $(SPEF_FF),SPEF_FF=$(SPEF_FF))
 
 # The layout and netlist are no prerequisites, because this file is read before OUT is set. A missing one
 # fails the check.
 
-.PHONY: check-vt-share check-hold-buffers check-vt-share-fails check-hold-buffers-fails
+.PHONY: check-vt-share check-hold-buffers check-clock-tree check-vt-share-fails check-hold-buffers-fails \
+	check-clock-tree-fails
 
 check-vt-share:
 	env CHECK_NETLIST=$(NETLIST) $(PNR_RUN) scripts/check_vt_share.tcl
 
 check-hold-buffers:
 	env CHECK_DB=$(DB) HOLD_LIST_DIR=$(HOLD_LIST_DIR) $(PNR_RUN) scripts/check_hold_buffers.tcl
+
+check-clock-tree:
+	env CHECK_DB=$(DB) STAGE=$(STAGE) $(SPEF_ENV) $(PNR_RUN) scripts/report_clock_tree.tcl
 
 # Each check must reject its bad input with the FAIL line named
 check-vt-share-fails:
@@ -31,3 +37,12 @@ check-hold-buffers-fails:
 		scripts/check_hold_buffers.tcl > $(CASE_DIR)/check_hold_buffers_fails.log
 	cat $(CASE_DIR)/check_hold_buffers_fails.log
 	grep -q "^FAIL hold buffers .* of the logic cell area" $(CASE_DIR)/check_hold_buffers_fails.log
+
+# The bad input's report goes to build/own_checks/reports, not beside the flow's
+check-clock-tree-fails:
+	@mkdir -p $(CASE_DIR)
+	env CHECK_DB=$(DB) $(PNR_RUN) tests/cases/late_port_register.tcl
+	! env CHECK_DB=$(CASE_DIR)/late_port_register.odb STAGE=late_port_register OUT=$(CASE_DIR) $(PNR_RUN) \
+		scripts/report_clock_tree.tcl > $(CASE_DIR)/check_clock_tree_fails.log
+	cat $(CASE_DIR)/check_clock_tree_fails.log
+	grep -q "^FAIL port register .*s_axis_tdata\[0\]" $(CASE_DIR)/check_clock_tree_fails.log
