@@ -303,6 +303,6 @@ module streamer
 
   assign m_axis_tdata = {18'd0, out_data};
   assign m_axis_tvalid = out_valid & ~rst;
-  assign m_axis_tlast = out_last;
+  assign m_axis_tlast = out_last & m_axis_tvalid;
 
 endmodule
