@@ -1,10 +1,16 @@
 # Rosetown-ECR block flow
 
+SHELL = /bin/bash
 DESIGN = rosetown_ecr
 THREADS ?= 4
 KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
+# Python with the layout viewer's module, for the GDS merge
+GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
 include tools/tools.mk
+include gate_sim.mk
+-include checks.mk
 
 LIB = build/lib
 OUT = build/$(DESIGN)
@@ -13,7 +19,8 @@ RTL_FILES = rtl/rosetown_pkg.sv $(filter-out rtl/rosetown_pkg.sv,$(sort $(wildca
 SDC_FILES = $(wildcard constraints/*.sdc)
 CHECK_CELLS = tclsh scripts/check_cells.tcl $(LIB)/approved_cells.txt
 
-.PHONY: all lib synth floorplan global place picture flow ci ci-flow function equiv early check-setup check-cells-fails \
+.PHONY: all lib synth floorplan global place cts route final gds signoff check-final-cells check-floorplan-final picture flow ci \
+	ci-flow function equiv early check-setup check-cells-fails \
 	check-setup-fails check-supply-fails check-floorplan check-floorplan-fails clean
 .DELETE_ON_ERROR:
 
@@ -136,6 +143,57 @@ $(OUT)/reports/place_%.rpt: $(OUT)/3_3_place.odb $(FLOW_SETTINGS) flow/report_ti
 	SIGNOFF_MODE=$* $(PNR_RUN) -log $(OUT)/reports/place_$*.log flow/report_timing.tcl && \
 	$(STAMP); }
 
+# Clock tree, routing and the final database
+# Each stage reads the database of the one before. The hold repairs list the buffers that they add.
+
+PNR_HOOK_FILES = $(wildcard tools/pnr_hooks.tcl)
+
+cts: $(OUT)/4_cts.odb
+
+$(OUT)/4_cts.odb: $(OUT)/3_3_place.odb $(FLOW_SETTINGS) flow/cts.tcl flow/check_supply.tcl $(SDC_FILES) $(PNR_HOOK_FILES)
+	@mkdir -p $(OUT)/reports
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/4_cts.log flow/cts.tcl && \
+	$(STAMP); }
+
+$(OUT)/5_1_global_route.odb: $(OUT)/4_cts.odb $(FLOW_SETTINGS) flow/global_route.tcl $(SDC_FILES) $(PNR_HOOK_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/5_1_global_route.log flow/global_route.tcl && \
+	$(STAMP); }
+
+route: $(OUT)/5_2_route.odb
+
+$(OUT)/5_2_route.odb: $(OUT)/5_1_global_route.odb $(FLOW_SETTINGS) flow/detail_route.tcl flow/check_supply.tcl \
+		$(SDC_FILES) $(PNR_HOOK_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/5_2_route.log flow/detail_route.tcl && \
+	$(STAMP); }
+
+# The ECO stage repairs what extraction still shows, then writes the database, DEF and netlist before the
+# final extraction
+final: $(OUT)/final.odb
+
+$(OUT)/final.odb: $(OUT)/5_2_route.odb $(FLOW_SETTINGS) flow/final.tcl flow/check_supply.tcl $(SDC_FILES) \
+		$(PNR_HOOK_FILES)
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/final.log flow/final.tcl && \
+	$(CHECK_CELLS) $(OUT)/final.def $(OUT)/final.v && \
+	$(STAMP); }
+
+$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
+
+# GDS: the routed DEF with the cells' own layouts; the SRAM views have none and keep their LEF outline and pins
+GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(OUT)/final.gds
+
+$(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py $(LIB)/approved_cells.txt
+	$(UNCHANGED) || { \
+	$(GDS_PYTHON) scripts/merge_gds.py $(KIT)/KLayout/asap7.lyt $(OUT)/final.def $@ \
+		--lef $(LIB)/asap7_tech_1x.lef $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) \
+		--gds $(GDS_CELLS) --empty '^fakeram' && \
+	$(STAMP); }
+
 # Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
 picture: $(OUT)/place.png
 
@@ -218,6 +276,22 @@ SIGNOFF_JOBS ?= 8
 
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# Full sign-off of the routed design: the layout to GDS, every check of the sign-off command in both modes at
+# every corner, and the project's own checks. Every own check runs, and the target fails if any of them failed.
+OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop
+
+signoff: $(OUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff/full.log
+	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+
+# Approved list on the final netlist and database
+check-final-cells: $(OUT)/final.odb $(LIB)/approved_cells.txt
+	$(CHECK_CELLS) $(OUT)/final.def $(OUT)/final.v
+
+# Floorplan, macro, pin and scan targets on the final database
+check-floorplan-final: $(OUT)/final.odb
+	env CHECK_DB=$(OUT)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The test command: everything CI runs on a landing
 ci:

@@ -14,8 +14,11 @@ if {$mode ni {func shift}} {
 source constraints/clocks.sdc
 
 # Test controls
-# scan_en and scan_mode are tied off at the tester and by the system, so each mode holds them at one value.
-if {$mode eq "func"} {
+# scan_en and scan_mode are tied off at the tester and by the system, so each mode holds them at one value. The
+# layout flow sets test_controls_free to leave them open, so that hold repair sees the shift paths in the same pass.
+if {[info exists ::test_controls_free] && $::test_controls_free} {
+    puts "Test controls left free for the layout flow"
+} elseif {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 } else {

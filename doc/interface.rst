@@ -77,7 +77,7 @@ Bits        Field
 
 Entries beyond the beat's count are zero. The weight is the BF16 score exactly as received. The expert ID is the
 global one, (EXPERT_BASE + local expert index) mod 256, with EXPERT_BASE as latched by the batch.
-``m_axis_tlast`` is set on the last beat of token N-1 and on no other beat.
+``m_axis_tlast`` is set on the last beat of token N-1 and on no other beat, and is low while ``m_axis_tvalid`` is low.
 
 Example: token 5 is kept by local experts 2, 7, 9, 20 and 31, with EXPERT_BASE = 64. It takes two beats. The first
 has entries for experts 66, 71, 73 and 84, count 4, bit 109 clear. The second has the entry for expert 95, count 1, bit
@@ -213,4 +213,5 @@ Test mode
 With ``scan_mode`` at 1 every clock gate is open and the reset synchronizers are bypassed, so the reset pins act
 directly. With ``scan_en`` at 1 the eight scan chains shift on their domain's clock pin: chains 0 to 6 hold the
 ``clk_core`` flops and chain 7 the ``clk_reg`` flops. The chains are stitched in the layout, so the RTL ties
-``scan_out`` to 0.
+``scan_out`` to 0. In the layout each chain's last flop reaches ``scan_out`` through an AND gate with ``scan_mode``,
+which keeps the outputs at 0 in functional mode.

@@ -33,6 +33,22 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+
+# Macros stand upright, since their M4 pins can't be reached on an edge that runs along M4. The slot memory is
+# then taller than a core sized for the utilization, and the core grows to hold it with a row of cells above it.
+# The M9 straps over the slot memory reach the supply rails in that row, and without it they would join the
+# macro alone.
+set tallest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
+    }
+}
+set needed [expr {$tallest + $macro_row_halo + 2 * $row_height}]
+if {$core_height < $needed} {
+    puts [format "Floorplan: core height raised from %.3f to hold a %.3f um macro and a row" $core_height $tallest]
+    set core_height [expr {ceil($needed / $row_height) * $row_height}]
+}
 set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
@@ -74,17 +90,62 @@ proc pin_side {inst} {
     return [expr {$dy < 0 ? "south" : "north"}]
 }
 
-# Puts a macro's lower-left corner on the placement grid at (x, y) with its pins towards the side given
+# Distance to move a coordinate by, under one step, to put it on a track grid's first pattern in x or y, and the step
+proc track_shift {grid axis coordinate} {
+    lassign [$grid getGridPattern$axis 0] origin count step
+    list [expr {($origin - $coordinate) % $step}] $step
+}
+
+# Shifts that put the first signal pin's centre on a track of its layer, and across it on a track of the layer
+# above, so that the router can reach every pin along its layer or by a via from above
+proc pin_track_shift {inst} {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "SIGNAL"} {
+            break
+        }
+    }
+    set layer [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$::block findTrackGrid $layer]
+    set above [$::block findTrackGrid [[$layer getUpperLayer] getUpperLayer]]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [concat [track_shift $above X $x] [track_shift $grid Y $y]]
+    }
+    concat [track_shift $grid X $x] [track_shift $above Y $y]
+}
+
+# Puts a macro's lower-left corner on the placement grid at (x, y) with its pins towards the side given, then moves
+# it by less than one track so that its pins lie on tracks. At the right or top edge of the core it moves inwards.
 proc place_facing {inst x y side orientations} {
-    global core_left core_bottom site_width row_height
+    global core_left core_bottom core_right core_top site_width row_height dbu
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
     set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
     foreach orientation $orientations {
+        $inst setPlacementStatus PLACED
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-        if {[pin_side $inst] eq $side} {
-            $inst setPlacementStatus FIRM
-            return
+        if {[pin_side $inst] ne $side} {
+            continue
         }
+        lassign [pin_track_shift $inst] shift_x step_x shift_y step_y
+        set box [$inst getBBox]
+        if {([$box xMax] + $shift_x) / double($dbu) > $core_right + 1e-6} {
+            set shift_x [expr {$shift_x - $step_x}]
+        }
+        if {([$box yMax] + $shift_y) / double($dbu) > $core_top + 1e-6} {
+            set shift_y [expr {$shift_y - $step_y}]
+        }
+        set left [expr {$x + double($shift_x) / $dbu}]
+        set bottom [expr {$y + double($shift_y) / $dbu}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
+        lassign [pin_track_shift $inst] shift_x step_x shift_y step_y
+        if {$shift_x != 0 || $shift_y != 0} {
+            error "[$inst getName]: its pins are off their tracks by ($shift_x, $shift_y) nm"
+        }
+        $inst setPlacementStatus FIRM
+        return
     }
     error "[$inst getName]: no orientation of $orientations puts its pins $side"
 }
@@ -107,40 +168,41 @@ proc height_of {inst} {
     return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
 }
 
-# Slot memory along the south edge, turned so that its pins face north
+# Slot memory upright along the east edge, flush with the core's corner, its pins facing west to the inversion logic
 set slot_memory [macros_of fakeram7_2048x39]
 if {[llength $slot_memory] != 1} {
     error "expected one slot memory, found [llength $slot_memory]"
 }
 set slot_memory [lindex $slot_memory 0]
-set slot_length [height_of $slot_memory]
-set slot_depth [width_of $slot_memory]
-set slot_left [expr {$core_left + ($core_right - $core_left - $slot_length) / 2}]
-place_facing $slot_memory $slot_left $core_bottom north {R270 R90 MXR90 MYR90}
+set slot_left [expr {$core_right - [width_of $slot_memory] - $site_width / 2}]
+place_facing $slot_memory $slot_left $core_bottom west {R0 MX}
+set slot_left [expr {[[$slot_memory getBBox] xMin] / double($dbu)}]
 
-# Token table above it, turned with its pins facing south, across the inversion logic from the slot memory.
-# Macro widths are no whole number of sites, so neighbours on the grid cannot abut: they keep a full channel.
+# Columns west of the slot memory, each under its lane group. Macro widths are no whole number of sites, so
+# neighbours on the grid cannot abut: they keep a full channel.
 set channel_step [expr {ceil($macro_channel / $site_width) * $site_width}]
+set columns 4
+set columns_right [expr {$slot_left - $channel_step}]
+set column_pitch [expr {floor(($columns_right - $core_left + $channel_step) / $columns / $site_width) * $site_width}]
+
+# Token tables along the south edge, one at the west side of each column, with their pins facing east into it
 set tables [macros_of fakeram_256x64]
-set table_length [height_of [lindex $tables 0]]
-set table_step [expr {ceil(($table_length + $macro_channel) / $site_width) * $site_width}]
-set tables_span [expr {([llength $tables] - 1) * $table_step + $table_length}]
-set tables_left [expr {$core_left + ($core_right - $core_left - $tables_span) / 2}]
-set tables_bottom [expr {$core_bottom + ceil(($slot_depth + $macro_channel) / $row_height) * $row_height}]
+if {[llength $tables] != $columns} {
+    error "expected $columns token tables, found [llength $tables]"
+}
+set column 0
 foreach table $tables {
-    place_facing $table $tables_left $tables_bottom south {R90 R270 MXR90 MYR90}
-    set tables_left [expr {$tables_left + $table_step}]
+    place_facing $table [expr {$core_left + $column * $column_pitch}] $core_bottom east {MY R180}
+    incr column
 }
 set tables_top [expr {[[[lindex $tables 0] getBBox] yMax] / double($dbu)}]
 
-# Heap banks in four columns of two under their lane groups: bank g above bank g+4. Each bank's pair faces
-# each other across the bank logic, the first mirrored so that its west pins turn east. A channel separates
-# the columns, and the outer macros stand flush with the core edges.
+# Heap banks in the four columns, two rows: bank g above bank g+4. Each bank's pair faces each other across the
+# bank logic, the first mirrored so that its west pins turn east. The outer macros stand flush with the core's west
+# edge and with the slot memory's channel.
 set bank_macros [macros_of fakeram7_128x64]
-set columns 4
 set heap_width [width_of [lindex $bank_macros 0]]
 set heap_height [height_of [lindex $bank_macros 0]]
-set column_pitch [expr {floor(($core_right - $core_left + $channel_step) / $columns / $site_width) * $site_width}]
 set bank_gap [expr {$column_pitch - $channel_step - 2 * $heap_width}]
 if {$bank_gap < $macro_channel} {
     error "bank logic gap of $bank_gap um is under $macro_channel um"
@@ -163,7 +225,7 @@ for {set bank 0} {$bank < 2 * $columns} {incr bank} {
     set column [expr {$bank % $columns}]
     set bottom [expr {$bank < $columns ? $upper_bottom : $lower_bottom}]
     set left [expr {$core_left + $column * $column_pitch}]
-    set right [expr {$column == $columns - 1 ? $core_right : $left + $column_pitch - $channel_step}]
+    set right [expr {$column == $columns - 1 ? $columns_right : $left + $column_pitch - $channel_step}]
     set right [expr {$core_left + floor(($right - $heap_width - $core_left) / $site_width) * $site_width}]
     place_facing [lindex $pair 0] $left $bottom east {MY R180}
     place_facing [lindex $pair 1] $right $bottom west {R0 MX}

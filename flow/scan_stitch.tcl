@@ -146,6 +146,14 @@ dict for {chain insts} $chains {
             odb::dbNet_destroy $tie_net
         }
     }
+    # The chain reaches its port through a gate that holds it at 0 in functional mode, as the RTL's tie did
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    set net [odb::dbNet_create $block "scan_out_$chain"]
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[[lindex $ordered end] getLocation]
+    $gate setPlacementStatus PLACED
     $output connect $net
 
     set last [lindex $ordered end]
@@ -154,6 +162,8 @@ dict for {chain insts} $chains {
     }
     puts "Scan chain $chain: [llength $ordered] flops, from [[lindex $ordered 0] getName] to [$last getName]"
 }
+
+global_connect
 
 write_db $out_dir/3_1_stitched.odb
 write_def $out_dir/3_1_stitched.def

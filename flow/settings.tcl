@@ -22,6 +22,22 @@ proc read_views {corner} {
     }
 }
 
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have a typical view only, which serves both corners.
+proc read_corner_views {corners} {
+    global lib_dir vt_flavours cell_groups macros
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt $vt_flavours {
+            foreach group $cell_groups {
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}.lib
+            }
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
 proc read_physical_views {} {
     global lib_dir macros
     read_lef -tech $lib_dir/asap7_tech_1x.lef
@@ -31,6 +47,27 @@ proc read_physical_views {} {
     foreach macro $macros {
         read_lef -library $lib_dir/$macro.lef
     }
+}
+
+# Options that only the router's own build of a command takes come from the tool hooks, if any are loaded
+proc hook_args {step} {
+    if {[info procs ::tool_hook_args] eq ""} {
+        return {}
+    }
+    ::tool_hook_args $step
+}
+
+# Runs a step of the router's own, if the hooks have one, and tells whether it ran
+proc run_hook {step} {
+    if {[info procs ::tool_hook_$step] eq ""} {
+        return 0
+    }
+    ::tool_hook_$step
+    return 1
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
 }
 
 proc read_constraints {{sdc constraints/rosetown_ecr.sdc}} {
@@ -72,7 +109,29 @@ set core_chain_count 7
 set reg_chain 7
 set sync_first_stage {*.stage1*}
 set sync_second_stage {stage1 stage2}
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.65
 set routing_layers M2-M7
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_skew_limit 100
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_reach 40
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+# Each threshold flavour has its own implant, so each gets fillers of its own flavour
+set filler_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

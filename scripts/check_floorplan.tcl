@@ -51,15 +51,42 @@ result [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.04}] \
     [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2), started at %.0f%%" \
         [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]]
 
-# Macros on the placement grid, inside the core, with channels of zero or at least the tap width
-set site_width 0.054
-set row_height 0.270
+# Macros fixed inside the core, each signal pin's centre on a track of its layer and across it on a track of the
+# layer above, with channels of zero or at least the tap width
+proc off_track {grid axis coordinate} {
+    lassign [$grid getGridPattern$axis 0] origin count step
+    expr {($coordinate - $origin) % $step}
+}
+
+proc pins_off_track {inst} {
+    set off {}
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set layer [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$::block findTrackGrid $layer]
+        set above [$::block findTrackGrid [[$layer getUpperLayer] getUpperLayer]]
+        set pin_box [$pin getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set miss [expr {[off_track $grid Y $y] + [off_track $above X $x]}]
+        } else {
+            set miss [expr {[off_track $grid X $x] + [off_track $above Y $y]}]
+        }
+        if {$miss} {
+            lappend off [[$pin getMTerm] getName]
+        }
+    }
+    return $off
+}
+
 foreach inst $macros {
     set box [$inst getBBox]
-    set x [expr {([um [$box xMin]] - $core_left) / $site_width}]
-    set y [expr {([um [$box yMin]] - $core_bottom) / $row_height}]
-    result [expr {abs($x - round($x)) < 1e-3 && abs($y - round($y)) < 1e-3 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
-        "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is fixed on the placement grid"
+    set off [pins_off_track $inst]
+    result [expr {[llength $off] == 0 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+        "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is fixed with its pins on tracks[expr {[llength $off] ? ", [llength $off] off such as [lindex $off 0]" : ""}]"
     result [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
         "[$inst getName] inside the core"
 }
@@ -154,12 +181,12 @@ foreach inst $macros {
     set box [$inst getBBox]
     switch -- $master {
         fakeram7_2048x39 {
-            result [expr {$side eq "north" && abs([um [$box yMin]] - $core_bottom) < 1e-6}] \
-                "slot memory [$inst getName] on the south edge, pins $side (north wanted)"
+            result [expr {$side eq "west" && [um [$box xMax]] > $core_left + $core_width - 0.1}] \
+                "slot memory [$inst getName] on the east edge, pins $side (west wanted)"
         }
         fakeram_256x64 {
-            result [expr {$side eq "south" && [um [$box yMax]] < $core_bottom + $core_height / 2}] \
-                "token table [$inst getName] in the south band, pins $side (south wanted, towards the inversion logic)"
+            result [expr {$side eq "east" && [um [$box yMin]] < $core_bottom + 0.1}] \
+                "token table [$inst getName] on the south edge, pins $side (east wanted, into its column)"
         }
         fakeram7_128x64 {
             if {![regexp {^g_bank\\?\[([0-9]+)\\?\]\.} [$inst getName] -> bank]} {
