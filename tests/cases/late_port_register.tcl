@@ -30,5 +30,18 @@ for {set index 0} {$index < 10} {incr index} {
 }
 $clock_pin connect $net
 
+# The new buffers have no wires, and extraction refuses a layout with open nets, so a routed copy loses all its
+# wires and the check estimates them from the placement
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    puts "took the wires off $unrouted nets"
+}
+
 write_db build/own_checks/late_port_register.odb
 puts "wrote build/own_checks/late_port_register.odb, [$register getName] clocked through 10 more buffers"
