@@ -31,9 +31,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Clock tree nets below a gate output
-proc tree_nets {net} {
+# Clock tree nets below a gate output, the gate's own first, then those of the first level of buffers
+proc tree_nets {net {depth 0}} {
     set found [list $net]
+    set below {}
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
         if {![$pin isInputSignal] || [[$inst getMaster] getName] ni $::clock_buffers} {
@@ -41,11 +42,14 @@ proc tree_nets {net} {
         }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[tree_nets [$output getNet]]
+                if {$depth == 0} {
+                    lappend found [$output getNet]
+                }
+                lappend below {*}[lrange [tree_nets [$output getNet] [expr {$depth + 1}]] [expr {$depth == 0 ? 1 : 0}] end]
             }
         }
     }
-    return $found
+    concat $found $below
 }
 
 proc worst_slack_at {pins property} {
@@ -64,14 +68,45 @@ proc pin_centre {pin} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Late clock arrival at SS at a pin, or an empty string if it has none
+proc late_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {[regexp {\(clk_core \^\) r\s+[-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# Mean late arrival at SS of the registers that a gate's tree clocks, from up to 200 of them
+proc branch_mean {tree} {
+    set arrivals {}
+    foreach net $tree {
+        foreach pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            if {[$pin isInputSignal] && [$master isSequential] && ![$master isBlock] && [llength $arrivals] < 200} {
+                set arrival [late_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no register found behind the gate of net [[lindex $tree 0] getName]"
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 # Macro clock hook-up
 # Each macro clock is driven by a buffer of its own beside the pin, one for the two macros of a bank, whose pins face
 # each other, so that the sift loop, which runs from macro to macro, sees no skew. The buffer's input is tried on
-# every net of its clock gate's tree that is driven within reach of it, and stays on the net with the best of the
-# worst setup slack at SS and the worst hold slack at FF on the macros' pins. The macros' 50 ps input hold is then
-# met mostly by an early clock, where setup allows it.
+# the gate's output and the nets of its first level of buffers, wherever they are, and on every net of the gate's
+# tree that is driven within reach of it. Of the nets that clock the macros no later
+# than the mean of the gate's registers, it stays on the one with the best of the worst setup slack at SS and the
+# worst hold slack at FF on the macros' pins, or else on the earliest. The macros' 50 ps input hold is then met
+# mostly by an early clock, where setup allows it.
 set hookup_report [open $out_dir/reports/macro_clocks.rpt w]
-puts $hookup_report [format "%-44s %-52s %9s %9s" macros "clock net" "setup ps" "hold ps"]
+puts $hookup_report [format "%-44s %-52s %9s %9s %9s %9s" macros "clock net" "setup ps" "hold ps" "clock ps" "mean ps"]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_count 0
 dict for {gate_net insts} $macro_groups {
@@ -81,6 +116,13 @@ dict for {gate_net insts} $macro_groups {
         set clusters [lmap inst $insts {list $inst}]
     }
     set tree [tree_nets [$block findNet $gate_net]]
+    set top_count 1
+    foreach pin [[$block findNet $gate_net] getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] in $clock_buffers} {
+            incr top_count
+        }
+    }
+    set mean [branch_mean $tree]
     foreach cluster $clusters {
         set clock_pins {}
         set x 0
@@ -108,18 +150,19 @@ dict for {gate_net insts} $macro_groups {
             set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
             lappend reachable [list $distance $net]
         }
+        set top_nets [lrange $tree 0 [expr {$top_count - 1}]]
         set reachable [lsort -real -index 0 $reachable]
-        set candidates [lmap entry $reachable {
-            if {[lindex $entry 0] > $macro_clock_reach} continue
-            lindex $entry 1
-        }]
-        if {[llength $candidates] < 3} {
-            set candidates [lmap entry [lrange $reachable 0 2] {lindex $entry 1}]
+        set candidates $top_nets
+        foreach entry $reachable {
+            if {[lindex $entry 0] <= $macro_clock_reach && [lindex $entry 1] ni $candidates} {
+                lappend candidates [lindex $entry 1]
+            }
         }
 
         set pins [get_pins -of_objects [get_cells $cluster]]
         set inputs [get_pins -of_objects [get_cells $cluster] -filter "direction == input"]
         set best {}
+        set earliest {}
         foreach net $candidates {
             $input disconnect
             $input connect $net
@@ -127,15 +170,23 @@ dict for {gate_net insts} $macro_groups {
             set setup [worst_slack_at $pins slack_max]
             set hold [worst_slack_at $inputs slack_min]
             set score [expr {min($setup, $hold)}]
-            if {$best eq "" || $score > [lindex $best 0]} {
-                set best [list $score $net $setup $hold]
+            set arrival [late_arrival [lindex $clock_pins 0]]
+            if {$arrival <= $mean && ($best eq "" || $score > [lindex $best 0])} {
+                set best [list $score $net $setup $hold $arrival]
+            }
+            if {$earliest eq "" || $arrival < [lindex $earliest 4]} {
+                set earliest [list $score $net $setup $hold $arrival]
             }
         }
-        lassign $best score net setup hold
+        if {$best eq ""} {
+            set best $earliest
+        }
+        lassign $best score net setup hold arrival
         $input disconnect
         $input connect $net
         set_dont_touch [get_cells [$buffer getName]]
-        puts $hookup_report [format "%-44s %-52s %9.1f %9.1f" [lindex $cluster 0] [$net getName] $setup $hold]
+        puts $hookup_report [format "%-44s %-52s %9.1f %9.1f %9.1f %9.1f" [lindex $cluster 0] [$net getName] $setup $hold \
+            $arrival $mean]
     }
 }
 close $hookup_report

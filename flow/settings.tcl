@@ -103,6 +103,7 @@ set strap_pitch 10.0
 set turned_macro_strap_pitch 5.4
 set core_m8_width 0.12
 set core_m8_pitch 5.4
+set stack_cuts 4
 
 # Scan
 set core_chain_count 7
@@ -122,7 +123,7 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_skew_limit 100
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_reach 40
+set macro_clock_reach 60
 set setup_margin 10
 set hold_margin 5
 
