@@ -15,13 +15,14 @@ add_pdn_stripe -grid core -layer M8 -width $core_m8_width -pitch $core_m8_pitch 
     -spacing [expr {$core_m8_pitch / 2 - $core_m8_width}] -offset [expr {$core_m8_pitch + $row_height / 2}] -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
-# Cuts at 0.114 um keep V6 and V8 within the deck's spacing; the tool's default arrays are denser.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# Cuts at 0.114 um keep V6 and V8 within the deck's spacing; the tool's default arrays are denser. Four cuts a
+# row keep the stacks' M7 pads under the deck's 0.64 um width limit for M7, which the full strap width breaks.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns $stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Upright macros: their M4 stripes run east-west, under the M9 straps
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_row_halo -default
-add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch 0.114 -max_columns $stack_cuts
 
 pdngen
 
