@@ -13,12 +13,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
     set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[7]}]
     set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[7]}]
-} else {
-    # With scan_en low the chains carry no data, but the pins still reach the flops' scan inputs and the last flop
-    # of each chain. They are bounded to one core period, like an asynchronous input, and get no hold check.
+} elseif {[info exists ::test_controls_free] && $::test_controls_free} {
+    # The layout flow gives the scan ports shift mode's hold budgets, so that hold repair covers them, and the
+    # functional bound below for setup, since shift mode's 4 ns would not fit the functional period.
+    set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+    set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+    set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[7]}]
     set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
-    set_false_path -hold -from [get_ports {scan_in[*]}]
-    # The chain outputs are read only in shift, so they are bounded the same way in functional mode.
     set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
-    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
+# In functional mode scan_en and scan_mode hold at 0. The flops' scan inputs are then timed against nothing, and
+# each scan_out is held at 0 by its gate, so no path joins the scan pins to the logic and they need no constraint.

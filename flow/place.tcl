@@ -15,6 +15,12 @@ foreach port {scan_en scan_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# The scan_out gates drive their ports, which get a buffer each between them like every other output
+for {set chain 0} {$chain <= $reg_chain} {incr chain} {
+    insert_buffer -net scan_out_$chain -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_out_port_buffer_$chain \
+        -net_name scan_out_buffered_$chain
+}
+
 # scan_en reaches every scan flop, and the repair builds its buffer tree
 repair_design
 
