@@ -49,3 +49,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds the test controls at 0"
+
+# Bits 110 to 127 of each list beat are zero by the beat format
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]",
+         "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]",
+         "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]",
+         "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "the list beat format leaves bits 110 to 127 zero"
+
+# Registers are 32-bit words on word addresses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are word addresses, so the two byte-offset bits are ignored"
+
+# Clock-domain crossings between clk_core and clk_reg, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_we", "u_reg_port.xfer_wdata"]
+reason = "held while the request is up and read in clk_core only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.xfer_rdata"]
+reason = "held while the acknowledge is up and read in clk_reg only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+modes = ["func"]
+reason = "the core reset's synchronizer: asserted asynchronously, released on the second clk_core edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1_n", "u_reg_reset.stage2_n"]
+modes = ["func"]
+reason = "the register reset's synchronizer: asserted asynchronously, released on the second clk_reg edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "a reset's assertion passes through its synchronizer's asynchronous clear to the synchronous resets and clock-gate enables of its domain; the reset is held for at least four cycles of its clock, so every flop has settled by its release, which is synchronous"
