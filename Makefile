@@ -19,7 +19,8 @@ RTL_FILES = rtl/rosetown_pkg.sv $(filter-out rtl/rosetown_pkg.sv,$(sort $(wildca
 SDC_FILES = $(wildcard constraints/*.sdc)
 CHECK_CELLS = tclsh scripts/check_cells.tcl $(LIB)/approved_cells.txt
 
-.PHONY: all lib synth floorplan global place cts route final gds signoff check-final-cells check-floorplan-final picture flow ci \
+.PHONY: all lib synth floorplan global place cts route final gds views signoff check-final-cells check-floorplan-final layout-checks \
+	picture flow ci \
 	ci-flow function equiv early check-setup check-cells-fails \
 	check-setup-fails check-supply-fails check-floorplan check-floorplan-fails clean
 .DELETE_ON_ERROR:
@@ -125,7 +126,7 @@ $(OUT)/3_2_global.odb: $(OUT)/3_1_stitched.odb $(FLOW_SETTINGS) flow/global_plac
 	$(CHECK_CELLS) $(OUT)/3_2_global.def $(OUT)/3_2_global.v && \
 	$(STAMP); }
 
-$(OUT)/3_2_global.def $(OUT)/3_2_global.v: $(OUT)/3_2_global.odb
+$(OUT)/3_2_global.def $(OUT)/3_2_global.v: $(OUT)/3_2_global.odb ;
 
 place: $(OUT)/3_3_place.odb $(OUT)/reports/place_func.rpt $(OUT)/reports/place_shift.rpt
 
@@ -135,7 +136,7 @@ $(OUT)/3_3_place.odb: $(OUT)/3_2_global.odb $(FLOW_SETTINGS) flow/place.tcl flow
 	$(CHECK_CELLS) $(OUT)/3_3_place.def && \
 	$(STAMP); }
 
-$(OUT)/3_3_place.def: $(OUT)/3_3_place.odb
+$(OUT)/3_3_place.def: $(OUT)/3_3_place.odb ;
 
 $(OUT)/reports/place_%.rpt: $(OUT)/3_3_place.odb $(FLOW_SETTINGS) flow/report_timing.tcl $(SDC_FILES)
 	@mkdir -p $(OUT)/reports
@@ -180,7 +181,7 @@ $(OUT)/final.odb: $(OUT)/5_2_route.odb $(FLOW_SETTINGS) flow/final.tcl flow/chec
 	$(CHECK_CELLS) $(OUT)/final.def $(OUT)/final.v && \
 	$(STAMP); }
 
-$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb
+$(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb ;
 
 # GDS: the routed DEF with the cells' own layouts; the SRAM views have none and keep their LEF outline and pins
 GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -194,13 +195,26 @@ $(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py $(LIB)/approved_cells.tx
 		--gds $(GDS_CELLS) --empty '^fakeram' && \
 	$(STAMP); }
 
-# Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
-picture: $(OUT)/place.png
+# Hand-off views: GDS, netlist, abstract LEF, Liberty timing models and SPEF at each corner, and the constraints.
+# Each corner's model is written in a session of its own, so that no other corner's delays leak into it.
+VIEW_CORNERS = SS TT FF
 
-$(OUT)/place.png: $(OUT)/3_3_place.def flow/picture.tcl $(LIB)/approved_cells.txt
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) $(OUT)/final.gds
+	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
+
+$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	@mkdir -p $(OUT)/views
+	$(UNCHANGED) || { \
+	VIEW_CORNER=$* $(PNR_RUN) -log $(OUT)/views/$*.log flow/views.tcl && \
+	$(STAMP); }
+
+# Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
+picture: $(OUT)/layout.png
+
+$(OUT)/layout.png: $(OUT)/final.def flow/picture.tcl $(LIB)/approved_cells.txt
 	$(UNCHANGED) || { \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl > $(OUT)/picture.log 2>&1 && \
-	convert $(OUT)/place_full.png -resize 800x -colors 64 PNG8:$@ && \
+	convert $(OUT)/layout_full.png -resize 800x -colors 64 PNG8:$@ && \
 	$(STAMP); }
 
 # Checks on the global placement
@@ -227,13 +241,16 @@ FLOORPLAN_DB = $(OUT)/3_2_global.odb
 check-floorplan: $(FLOORPLAN_DB)
 	env CHECK_DB=$(FLOORPLAN_DB) $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The floorplan check must reject a layout with a turned macro, an overlapping one and pins out of order
+# The floorplan check must reject a layout with a turned macro, an overlapping one, pins out of order and a square
+# core
 check-floorplan-fails: $(FLOORPLAN_DB)
 	env CHECK_DB=$(FLOORPLAN_DB) $(PNR_RUN) tests/cases/bad_floorplan.tcl
 	! env CHECK_DB=$(OUT)/bad_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(OUT)/check_floorplan_fails.log
 	cat $(OUT)/check_floorplan_fails.log
 	grep -q "FAIL slot memory" $(OUT)/check_floorplan_fails.log
 	grep -q "overlaps" $(OUT)/check_floorplan_fails.log
+	grep -q "FAIL core .* ratio" $(OUT)/check_floorplan_fails.log
+	grep -qE "^(FAIL|OPEN) utilization 7" $(OUT)/check_floorplan_fails.log
 
 # Equivalence of the global placement netlist with the RTL; anything short of a proof fails
 
@@ -267,8 +284,16 @@ $(OUT)/early.log: $(OUT)/3_2_global.def $(SIGNOFF_CONFIG) design.json $(SDC_FILE
 flow: $(OUT)/3_2_global.odb check-setup check-cells-fails check-setup-fails check-supply-fails equiv early \
 	check-floorplan check-floorplan-fails
 
+# The layout to GDS with the project's own checks on the final netlist and database, each shown failing once
+OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails
+
+layout-checks: $(OUT)/final.gds
+	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_CHECK_FAILS)
+
 ci-flow:
 	$(MAKE) THREADS=8 flow
+	$(MAKE) THREADS=8 layout-checks
 
 # Sign-off's function checks: the lock, design.json, the bench, its coverage and its mutants
 

@@ -247,31 +247,40 @@ flops, so no chain crosses a clock domain. The RTL ties ``scan_out`` to 0 and th
 Floorplan
 ---------
 
-The data flow runs from the north edge down to the banks and the south band, and back up to the north edge. The
-outline is a 1.6:1 rectangle, planned at 248 x 155 um and sized at 260.98 x 163.08 um from the trial netlist (derived below).
+The data flow runs from the north edge down to the banks and the token tables, east to the slot memory, and back up
+to the north edge. The outline is a 1.6:1 rectangle, planned at 248 x 155 um. Its core is 268.70 x 167.94 um, because
+the slot memory must stand upright and is taller than a core sized for 52% (derived below).
 
 ================ ======== ===================================================================================
 Band             Height   Contents
 ================ ======== ===================================================================================
-north            15 um    input registers and filter (lane group g above column g), crossbar register, output
+north            24 um    input registers and filter (lane group g above column g), crossbar register, output
                           register and skid buffer next to the ``m_axis`` pins
-bank field       64 um    four columns of 62 um, bank g at the top and bank g+4 at the bottom of column g,
-                          with the queues between them
-south            76 um    slot memory along the south edge, turned with its pins facing north, a logic
-                          channel of at least 14 um, then the token-table macros and the inversion logic
+bank field       73 um    four columns of 62 um west of the slot memory, bank g at the top and bank g+4 at the
+                          bottom of column g, with the queues between them
+south            71 um    one token table at the west side of each column, pins facing east into it, with the
+                          inversion logic beside and above them
+east column      168 um   the slot memory, upright along the east edge with its pins facing west, behind a
+                          14 um channel that holds the streamer's memory logic
 ================ ======== ===================================================================================
 
-The band heights are planning figures. The south band is set by its macros (20.33 + 14 + 42.0 = 76.3 um). In the bank
-field, each bank's two macros face each other across 28.6 um of sift logic, one of them mirrored because the pins are
-on the macro's west edge, and neighbouring columns meet at the macros' pinless backs. A column of the field has
-62 x 64 = 3,970 um2, of which its four macros take 1,444 um2, and its two banks need about 1,400 um2 of cells, so the
-free area is filled to about 55%. The south band is emptier (about 37%), and the placer may use it for inversion and
-streamer logic.
+The band heights are planning figures. In the bank field each bank's two macros face each other across about 14 um of
+sift logic, one of them mirrored because the pins are on the macro's west edge, and neighbouring columns meet at the
+macros' pinless backs across a 14 um channel. Channels between macros are either zero or at least 14 um wide,
+because narrower rows get no taps, and placement keep-outs hold the channels' mouths open. The floorplan scripts find
+every macro and pin by query.
 
-The slot memory is 166.6 um long, more than the core's height, so it lies turned along the south edge. Its pins spread
-along its length (read data, write data, then address and control), and the logic for each group sits opposite it.
-Channels between macros are either zero or at least 14 um wide, because narrower rows get no taps, and placement
-keep-outs hold the channels' mouths open. The floorplan scripts find every macro and pin by query.
+Every macro stands upright (R0 or mirrored), with each signal pin's centre on an M4 track and on an M5 track across
+it, so that the router reaches it along M4 or by a via from M5. The SRAM views cover the whole macro with M1 to M4
+obstructions and put their pins on M4 at one edge. Turned by 90 degrees, that edge runs along M4, and the router can
+neither run a wire into a pin nor drop a via on it without touching the obstruction: a first routing run with the
+slot memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "Upright
+macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core at 52%. The core
+is therefore made as tall as the slot memory plus one row of cells above it, 167.94 um, and the row lets the M9
+straps over the slot memory reach the core's rails, which they would otherwise never meet. At 1.6:1 this gives
+45,126 um2 and a starting utilization of 48.9% in the floorplan (49.9% after global placement) instead of 52%. Both
+targets can't be met with an upright slot memory, and the pin edge needs the length, so the aspect ratio was kept and
+the utilization is an open item.
 
 The north edge carries both streams in the neighbour's expert order, west to east:
 
@@ -289,11 +298,10 @@ Power grid
 ----------
 
 Signals route on M1 to M7 and power on M8 (horizontal) and M9 (vertical), and the block's supply pins are the M9
-straps. The M1 and M2 followpins reach M9 through via stacks where the straps cross them, and the macros' M4 supply
-stripes are reached the same way. The turned slot memory's M4 stripes run parallel to the M9 straps and would never
-meet one, so the macro gets its own M8 straps across its 20.33 um height, joined to its stripes by via stacks. Static
-IR drop must stay within 2% on each rail with the workload's activity and the stated macro powers (1.0 mW per 128x64,
-1.5 mW per 256x64, 2.5 mW for the 2048x39). Strap widths and pitches are sized from the IR analysis.
+straps. The M1 and M2 followpins reach M9 through via stacks where the straps cross them, and thin M8 straps between
+the rails join the M9 straps to each other. The macros' M4 supply stripes run east-west and reach every M9 strap that
+crosses them through via stacks. Static IR drop must stay within 2% on each rail with the workload's activity and the
+stated macro powers (1.0 mW per 128x64, 1.5 mW per 256x64, 2.5 mW for the 2048x39).
 
 Sizes and margins
 -----------------
@@ -331,7 +339,8 @@ the cells are about 8,000 um2. The core is then (8,000 + 11,970) / 0.52 = 38,400
 This is the plan's estimate. The floorplan step computes the outline from the synthesized cell area with the same
 formula, counting every flop at its scan twin's size. The trial netlist (run table, run on cf555e1) synthesizes to
 56,695 cells and 8,950 um2, and the floorplan sizes the core at 260.98 x 163.08 um (42,561 um2) for 51.9%, which
-reads 53.2% after detailed placement. The outline is fixed at RTL freeze.
+reads 53.2% after detailed placement. With the slot memory upright the core grows to 268.70 x 167.94 um (45,126 um2),
+see Floorplan. The outline is fixed at RTL freeze.
 
 The first synthesis of the complete RTL gave 79,933 cells, 61,000 of them in the eight heap banks (7,622 each) and
 9,824 in the inversion engine. Fewer banks would not have helped: the same bank synthesized for six banks took

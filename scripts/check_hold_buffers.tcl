@@ -43,9 +43,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Hold buffer lists, the tree stage's and the global route stage's at least
-set lists [lsort -unique [concat [list $list_dir/hold_buffers.txt $list_dir/hold_buffers_route.txt] \
-    [glob -nocomplain $list_dir/hold_buffers_*.txt]]]
+# Hold buffer lists, the tree stage's and the global route stage's at least. Those two must name buffers; a later
+# stage's list (the ECO's) may be empty when that stage added none.
+set required [list $list_dir/hold_buffers.txt $list_dir/hold_buffers_route.txt]
+set lists [lsort -unique [concat $required [glob -nocomplain $list_dir/hold_buffers_*.txt]]]
 set listed {}
 foreach path $lists {
     if {![file exists $path]} {
@@ -65,7 +66,7 @@ foreach path $lists {
         }
         dict set listed $name 1
     }
-    result [expr {[llength $names] > 0}] [format "%s: %d listed, %d still in the database, %.2f um2" \
+    result [expr {[llength $names] > 0 || $path ni $required}] [format "%s: %d listed, %d still in the database, %.2f um2" \
         [file tail $path] [llength $names] $present $file_area]
 }
 

@@ -76,13 +76,14 @@ proc is_scan_flop {name} {
     return [regexp {^SDF[HL]x} [dict get $::master $name]]
 }
 
-# Buffers and inverters, including hold buffers, may sit on a chain's links and on clock nets
+# Buffers and inverters, including hold buffers, may sit on a chain's links and on clock nets. The gate that holds
+# scan_out at 0 outside test mode passes its A input through while scan_mode is 1.
 proc pass_through {name} {
     set cell [dict get $::master $name]
-    if {[regexp {^(BUF|HB)} $cell]} {
+    if {[regexp {^(BUF|HB)} $cell] || [string match {*scan_out_gate_*} $name]} {
         return 0
     }
-    if {[regexp {^INV} $cell]} {
+    if {[regexp {^(INV|CKINV)} $cell]} {
         return 1
     }
     return -1

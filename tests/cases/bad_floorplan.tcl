@@ -1,5 +1,5 @@
 # Floorplan check input with known faults: the slot memory turned so that its pins face south, a token
-# table moved onto its neighbour, and two north pins swapped out of order
+# table moved onto its neighbour, two north pins swapped out of order, and a square core
 
 source flow/settings.tcl
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out_dir/3_2_global.odb"}]
@@ -35,5 +35,9 @@ foreach box [$second getBoxes] {
     odb::dbBox_destroy $box
     odb::dbBox_create $second $layer [expr {[$second_box xMin] - $shift}] [$second_box yMin] [expr {[$second_box xMax] - $shift}] [$second_box yMax]
 }
+
+# A core cut to a square, which breaks the outline's ratio and raises the utilization
+set core [$block getCoreArea]
+$block setCoreArea [odb::Rect [$core xMin] [$core yMin] [expr {[$core xMin] + [$core dy]}] [$core yMax]]
 
 write_db $out_dir/bad_floorplan.odb
