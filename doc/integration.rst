@@ -68,26 +68,32 @@ Test
 ----
 
 The block has eight scan chains, with ``scan_in`` and ``scan_out`` bit i as chain i. Chains 0 to 6 shift on
-``clk_core`` and chain 7 on ``clk_reg``. In the trial netlist the ``clk_core`` chains hold 2,235 to 2,238 flops each
-and chain 7 holds 80. Shift runs at 100 MHz with 4.0 ns
-allowed outside the block on each scan port. The two reset synchronizers are the only flops outside the chains.
+``clk_core`` and chain 7 on ``clk_reg``. In the final netlist the ``clk_core`` chains hold 2,254 to 2,260 flops each
+and chain 7 holds 80. Each chain inverts or not by its count of scan flops and inverters, as the chain trace of
+``make scan-shift`` reports it. Each chain's last flop reaches its ``scan_out`` pin through an AND gate with
+``scan_mode``, so the outputs are 0 in functional mode. Shift runs at 100 MHz with 4.0 ns allowed outside the block on
+each scan port. The two reset synchronizers are the only flops outside the chains.
 
 Hand-off views
 --------------
 
-================== ===================================================== ==============
-View               Contents                                              State
-================== ===================================================== ==============
-GDS                routed block merged with the cells and macros         not built yet
-LEF                abstract with pins, blockages and supply straps       not built yet
-Liberty            block timing at SS, TT and FF in ``func`` mode        not built yet
-netlist            final Verilog netlist with scan stitched               not built yet
-SPEF               extracted parasitics of the routed block              not built yet
-SDC                the block's constraints by mode (``func``, ``shift``) committed
-pin order          north and west edge order as above                    committed
-================== ===================================================== ==============
+================== ===================================================== =====================================
+View               Contents                                              Built as
+================== ===================================================== =====================================
+GDS                routed block merged with the cells; the SRAMs keep    ``build/rosetown_ecr/views/final.gds``
+                   their LEF outline and pins, since the kit has no
+                   layout for them
+LEF                abstract with pins, blockages and supply straps       ``views/rosetown_ecr.lef``
+Liberty            block timing at SS, TT and FF in ``func`` mode        ``views/rosetown_ecr_SS.lib`` and so on
+netlist            final Verilog netlist with scan stitched              ``views/final.v``
+SPEF               extracted parasitics of the routed block, per corner  ``views/rosetown_ecr_SS.spef`` and so on
+SDC                the constraints as the views were written             ``views/rosetown_ecr.sdc``
+                   (``func``); the sources by mode are committed
+pin order          north and west edge order as above                    ``flow/pin_order.txt`` (committed)
+================== ===================================================== =====================================
 
-The layout views are built from the routed layout by the repository's Makefile and are not committed. None has been
-built yet, because the flow has not produced a routed layout. The constraints and the pin order are source files of
-the flow and are committed with it. The macros have typical-only timing views, so the block's
-Liberty arcs through the SRAMs will be estimates.
+``make views`` builds the layout views from the routed database, and they are not committed. Each corner's Liberty
+model is written in a session of its own, with the inputs' driving cell taken off, so that the top level's own drivers
+count. The models leave out path exceptions with ``-through`` or ``-to``, as the router's warning says, so they may be
+tighter than the block. The macros have typical-only timing views, so the block's arcs through the SRAMs are
+estimates.
