@@ -21,8 +21,8 @@ if {[file exists signoff/pending]} {
 proc result {ok text {item ""}} {
     if {$ok} {
         puts "PASS $text"
-    } elseif {$item ne "" && "rosetown_ecr:own:$item" in $::pending} {
-        puts "OPEN $text (listed in signoff/pending as rosetown_ecr:own:$item)"
+    } elseif {$item ne "" && "own:$item" in $::pending} {
+        puts "OPEN $text (listed in signoff/pending as own:$item)"
         incr ::opens
     } else {
         puts "FAIL $text"
