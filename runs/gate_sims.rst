@@ -105,11 +105,41 @@ xprop-fails       pass     16.0 s
 
 The simulator ran on 4 threads. The four targets take about a minute together.
 
+Final netlist, eb1ec3f
+---------------------
+
+Both failures above were mended. ``m_axis_tlast`` is now gated with ``m_axis_tvalid`` in the RTL (89052a6), so it is 0
+whenever no beat is offered, and the stitching drives each ``scan_out`` through an AND gate with ``scan_mode``, as the
+interface's port table asks. The chain trace follows chains through that gate and through the ``CKINVDC`` inverters
+that repair puts on some links. On the final netlist of eb1ec3f both checks pass::
+
+    PASS chain 0: 2259 flops on clk_core, the pattern comes back after 2259 cycles inverted, as traced
+    PASS chain 1: 2260 flops on clk_core, the pattern comes back after 2260 cycles true, as traced
+    ...
+    PASS chain 7: 80 flops on clk_reg, the pattern comes back after 80 cycles true, as traced
+    SCAN SHIFT PASS
+    XPROP PASS
+
+===== ========== ===== ========== ====== ============================
+Chain Clock      Flops Inversions Parity Buffers and inverters on links
+===== ========== ===== ========== ====== ============================
+0     clk_core   2,259 2,283      odd    403
+1     clk_core   2,260 2,310      even   595
+2     clk_core   2,259 2,311      odd    760
+3     clk_core   2,259 2,431      odd    737
+4     clk_core   2,259 2,351      odd    543
+5     clk_core   2,259 2,325      odd    479
+6     clk_core   2,254 2,268      even   389
+7     clk_reg    80    80         even   4
+===== ========== ===== ========== ====== ============================
+
+The buffers on the links are mostly hold buffers. The scan shift took 12 s and the reset run under 10 s. Both
+failing cases, made from this netlist, failed as before: the relinked chain 3 and the chain with one SE tied low in
+the scan shift, and the cut register-port reset in the reset run (``reg_ack`` and ``s_axis_tready`` unknown).
+
 What is not checked
 -------------------
 
-* The final netlist does not exist yet, so nothing has run on it. A netlist written with supply pins would need
-  models with them.
 * Shift runs with zero delay, so hold on the chains is left to timing. No capture cycle runs, and no test pattern
   set exists.
 * The trace reads the netlist text, not the layout database. It follows SI and QN through buffers, hold buffers and

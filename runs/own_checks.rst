@@ -19,8 +19,8 @@ Target                 Reads                              Judges                
 
 Fillers, decaps and taps carry no logic, so both area and count shares leave them out. The SLVT check prints the
 share with them as well, and macros are counted in neither. The hold-buffer check also fails when
-``hold_buffers.txt`` or ``hold_buffers_route.txt`` is missing, or when any list names nothing. A later stage that
-adds no hold buffer must therefore write no list rather than an empty one.
+``hold_buffers.txt`` or ``hold_buffers_route.txt`` is missing or names nothing. A later stage's list, the ECO's,
+may be empty, since that stage adds hold buffers only where extraction shows a miss.
 
 The clock report times the layout at SS and FF in func mode with propagated clocks. It estimates wires on a placed
 database, extracts them on a routed one with the kit's RC rules, or reads ``SPEF_SS`` and ``SPEF_FF`` when both are
@@ -39,59 +39,36 @@ maximum-delay bound in func mode (resets, scan) have none, and neither have the 
 ``m_axis_tdata[127:110]`` or the unused ``reg_addr[1:0]``. The report goes to
 ``build/rosetown_ecr/reports/clock_tree_<stage>.rpt``.
 
-Run on e6d7972
+Run on eb1ec3f
 --------------
 
-We ran the checks on copies of the databases of the flow run that e6d7972 records (routed with no violations, setup
-+19.7 ps and hold +5.9 ps on extracted wires). The final database and the routed one were extracted with the kit's
-rules, and the tree stage's database was timed on estimated wires.
+The layout of eb1ec3f has every SRAM clock hung at or before its branch's mean, limited power via stacks, and scan
+ports timed for hold in the flow. Its final database was extracted with the kit's rules.
 
 ========================= ================================ ================================================ =======
 Check                     Input                            Figure                                           Result
 ========================= ================================ ================================================ =======
-SLVT share                final netlist                    2.7% (1,789 of 66,625 logic cells), 2.0% with    pass
-                                                           124,500 fillers, decaps and taps
-hold buffers              final database                   3.30% (4,498 buffers, 366.5 of 11,114.8 um2)     pass
-hold buffer lists         final database                   ``hold_buffers_eco.txt`` names nothing           FAIL
-clock skew, both clocks   final database, extracted        33.1 ps at most (``clk_core`` at SS, late)       pass
-port registers            final database, extracted        542 on ``clk_core``, worst -11.7 ps (SS)         pass
-                                                           77 on ``clk_reg``, worst -2.7 ps (SS)
-macro clock pins          final database, extracted        8 of 21 arrive after their branch's mean         FAIL
+SLVT share                final netlist                    3.6% (2,435 of 67,359 logic cells)               pass
+hold buffers              final database                   3.92% (5,427 buffers, 438.4 of 11,176.4 um2)     pass
+hold buffer lists         final database                   tree 2,609, global route 1,650, ECO 1,168        pass
+clock skew, ``clk_core``  final database, extracted        52.8 ps at SS, 29.3 ps at FF (late)              pass
+clock skew, ``clk_reg``   final database, extracted        3.3 ps at SS, 1.9 ps at FF                       pass
+port registers            final database, extracted        542 on ``clk_core``, worst -18.6 ps (SS)         pass
+                                                           77 on ``clk_reg``, worst -2.2 ps (SS)
+macro clock pins          final database, extracted        21 of 21 at or before their branch's mean,       pass
+                                                           least margin 5.4 ps
 ========================= ================================ ================================================ =======
 
-Latency in ps, late, as min / mean / max (skew). The early figures are in the report.
+The macros come no more than a few picoseconds ahead of their branch's registers, against the 50 ps the plan asks
+for, because the gate output is the earliest point of a gated tree and most gates sit far from their macros. The
+rest of the macros' input hold is met by hold buffers. The whole run of the five checks takes 31 s on four threads.
 
-=================================== ============================= ============================= =====================
-Database and wires                  ``clk_core`` SS               ``clk_core`` FF               ``clk_reg`` SS
-=================================== ============================= ============================= =====================
-clock tree, estimated               337.9 / 351.5 / 373.0 (35.1)  206.6 / 218.7 / 236.9 (30.2)  118.2 / 119.6 / 120.8
-                                                                                                (2.5)
-final, extracted                    292.5 / 312.4 / 325.6 (33.1)  175.4 / 188.4 / 200.9 (25.5)  98.8 / 101.6 / 102.5
-                                                                                                (3.6)
-=================================== ============================= ============================= =====================
+Run on e6d7972
+--------------
 
-The routed database gives the same clock figures as the final one, since the timing ECO changed nothing. Of the
-352 ``clk_core`` branches the widest spreads by 21.5 ps at SS.
-
-The ECO stage found nothing to repair and wrote an empty ``hold_buffers_eco.txt``. The check takes an empty list as
-a failed listing, so ``check-hold-buffers`` fails on the final database although the share is 3.30%. Either the ECO
-stage writes no list when it adds no buffer, or the rule is relaxed for later stages' lists. We leave that choice
-open, and the check fails until it is made.
-
-The macro check fails. The tree stage hangs each SRAM's buffer on the net of its gate's tree that gives the best
-slack, and for eight macros that net is later than the branch's registers (final database, SS, late)::
-
-    FAIL macro u_streamer.u_slots.u_macro arrives after its branch's mean: SS early +41.4 ps, SS late +48.4 ps, ...
-    FAIL macro u_inversion.g_table\[3\].u_table.u_macro arrives after its branch's mean: SS early +33.2 ps, SS late +36.7 ps, ...
-    FAIL macro u_inversion.g_table\[0\].u_table.u_macro arrives after its branch's mean: SS early +15.1 ps, SS late +15.6 ps, ...
-
-The others are both macros of banks 0 and 4 (+12.9 to +13.9 ps) and token table 1 (+8.6 ps). These macros miss the
-early clock that the plan uses to meet the macros' 50 ps input hold. This is left open for the tree stage.
-
-An earlier run, on the working tree of d2b28ea before the routing stages were committed, gave a similar picture at
-the tree stage (42.8 ps of ``clk_core`` skew at SS, 5 of 21 macros late), and showed that extraction refuses a
-layout with shorts (RCX-0577 on our own detailed route of its global route database, 24 nets touching another
-net's metal). The clock report then fails, as it should for a layout that is not routed clean.
+The first routed layout gave 2.7% SLVT, 3.30% hold-buffer area and 33.1 ps of ``clk_core`` skew at SS, but 8 of its
+21 SRAM clock pins arrived after their branch's mean (the slot memory by 48.4 ps), and its empty ECO list failed the
+listing rule of that time. Both were changed in the flow and in the check, as above.
 
 Bad inputs
 ----------
@@ -112,7 +89,8 @@ Target                        Bad input                                         
                               taken off                                            SS late +264.3 ps ...``
 ============================= ==================================================== ======================================
 
-The clock case also fails the skew check (278.0 ps at SS). Its added buffers have no wires, and extraction refuses
+On the final files of eb1ec3f the three cases fail again, with 76.3% SLVT, 18.33% hold-buffer area and the port
+register 258.9 ps late at SS. The clock case also fails the skew check (278.0 ps at SS). Its added buffers have no wires, and extraction refuses
 open nets, so the case takes every wire off and the report estimates them. A list folder with the route list
 removed and an empty ``hold_buffers_eco.txt`` gave::
 

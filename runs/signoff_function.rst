@@ -32,12 +32,13 @@ draw replaced them. The RTL change of cf555e1 moved the outcomes a little: the r
 794a272, was caught there by the ``corners`` run, and bank 0's end-seen flag (8), proved equivalent on 794a272, was
 left undecided and survived. The survivors, with the reasoning for each (none is proved):
 
-* 2 and 8, bank 7's end mark stuck at 1 and bank 0's end-seen flag stuck at 1. A bank reports done only with an
-  empty queue and an idle engine. Every bank's end mark comes with the batch's last survivors, and the inversion
-  engine waits for all eight, so no bank can be read early.
+* 2 and 8, bank 7's end mark stuck at 1 and bank 0's end-seen flag stuck at 1. Every bank gets the end mark on the
+  same edge, and the inversion engine starts only when all eight are done, so no bank can be read early.
 * 13, an odd macro's enable stuck at 1. The macro reads while idle, and no read data is used unless a read was asked
   for.
-* 16, scan_en stuck at 0 in a clock gate's test enable. Functional mode holds scan_en at 0.
+* 16, scan_en stuck at 0 on the test-enable net that every clock gate shares. It shows only with scan_en high in
+  functional operation, which the specification rules out, and in a bench run that held scan_en high for 200 cycles
+  of a batch the unmutated design no longer matched the model, so no functional check can use it.
 * 22 (a survivor on 794a272 only), the root-stability wait comparing the level with its low bit inverted. We took
   it for a one-cycle change of the wait and added alternating batches to the sift run (a large score, then one that
   beats the root it leaves behind), which a copy of the RTL with this change passed. On cf555e1 the ``corners`` run
@@ -45,7 +46,10 @@ left undecided and survived. The survivors, with the reasoning for each (none is
 * 30, bit 9 of the sinking entry's tie-break. The entry that sinks is always the newest token, so a tie with a child
   always goes the same way whatever bit 9 says.
 
-These stay listed in ``signoff/pending``. The control survivors (97, 99, 100, 101 and 104) are in the streamer's and
+A later search (the testbench notes, section Limits) built the bench against each survivor's netlist with a
+monitor that folds every output into a hash at each clock edge. In all twelve runs, and with extra ties, resets
+around a batch's end and status reads while a batch drains, no survivor changed any output in any cycle. These stay
+listed in ``signoff/pending``. The control survivors (97, 99, 100, 101 and 104) are in the streamer's and
 the inversion engine's idle flags, which only hold a clock gate open, the start of the slice counter and a sift start
 condition. They were not analysed further, because the control draw passes.
 
