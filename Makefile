@@ -2,7 +2,7 @@
 
 SHELL = /bin/bash
 DESIGN = rosetown_ecr
-THREADS ?= 4
+THREADS ?= 8
 KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # Python with the layout viewer's module, for the GDS merge
