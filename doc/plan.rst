@@ -9,7 +9,7 @@ in ASAP7 on the restricted cell list, with a core clock of 850 MHz, 21 SRAM macr
 Everything that can be seen at the ports and registers is given in the Rosetown-ECR interface, which this plan does not
 repeat. This plan covers how the block is built, where it sits, and how its sizes and margins were derived.
 
-We keep the block flat. At this size a full layout takes minutes, and a hardened bank would only add boundary budgets,
+The block stays flat. At this size a full layout takes minutes, and a hardened bank would only add boundary budgets,
 abstract views and a split IR limit.
 
 Design
@@ -211,8 +211,8 @@ Wrapper          Contains                               Notes
 ================ ====================================== ==========================================================
 
 Read data of a macro appears after the edge that samples a read and is undefined after an edge without one, so the RTL
-registers what it needs. On a write the read data is the old word. The simulator uses behavioural models of our own
-for all three macros, because the kit ships an empty stub for the 128x64 and models that merge a write into the old
+registers what it needs. On a write the read data is the old word. The simulator uses behavioural models of the project's
+own for all three macros, because the kit ships an empty stub for the 128x64 and models that merge a write into the old
 word for the others.
 
 Clocks and modes
@@ -365,7 +365,7 @@ sizes, which cover them, since their worst bank needs 25.
 
 The threshold must also keep a bank busy while ready comes back. Once a queue falls to the threshold, new entries arrive
 9 cycles later at the earliest, and the bank takes at most one entry a cycle, so the threshold must be at least 9
-entries. We give it 12, so the depth is 20 + 12 = 32 at eight banks and 30 + 12 = 42 at six and seven. A queue entry
+entries. It is given 12, so the depth is 20 + 12 = 32 at eight banks and 30 + 12 = 42 at six and seven. A queue entry
 is 28 bits (score, token and a 2-bit local expert) at eight banks.
 
 The cycle model confirms both numbers. The largest fill it sees is 30 of 32 entries at eight banks and 39 of 42 at six.
@@ -437,7 +437,7 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The budget is for a 1,024-token batch of random scores at C = 63 with the sink always ready, from the first accepted
-input beat to the last accepted output beat. Its largest part, the bank phase, comes from our cycle model of the banks
+input beat to the last accepted output beat. Its largest part, the bank phase, comes from the project's cycle model of the banks
 (``model/bank_cycles.py``). The model runs every bank cycle by cycle with its queue, one insertion at a time, one level
 step per cycle, each macro's single port in every cycle, and the one-entry write buffers with their bypass. It couples
 the banks through the shared ready with the 5-cycle input path and the 4-cycle ready path, and publishes roots and full

@@ -6,7 +6,7 @@ grid left the core's M8 straps out. The rails reach M9 through via stacks where 
 those stacks pass through M8. An M8 strap of the other net over a rail blocks every one of that rail's stacks,
 because strap and rail both run east-west, so the rail has no way up anywhere along the row.
 
-We tried the grid on the floorplan database with the power wires removed and rebuilt, one variant at a time.
+The grid was tried on the floorplan database with the power wires removed and rebuilt, one variant at a time.
 Each takes about a second.
 
 ========================================= ================================================ ==========
@@ -23,7 +23,7 @@ as above, with M2-M8 joined               builds above the token tables, but eac
 
 A strap over a rail only works if the rail below joins it directly. The generator then draws that via along
 the whole overlap (``VIA23_1_2354``, one row of 2,354 cuts on each layer from M2 to M8), which would close
-every vertical track on M3, M5 and M7 under each strap, so we dropped it.
+every vertical track on M3, M5 and M7 under each strap, so it was dropped.
 
 Between two rails there is a band of 0.27 um less the stacks' M8 landing pads (0.054 um each), and M8 wants
 0.04 um of space, so a strap of up to about 0.136 um fits without touching either rail's stacks. The flow now

@@ -6,7 +6,7 @@ up, and a full bit published at the append leaves the shadow at the old root for
 the settled root but not the old one is then dropped. The sift engine publishes a root only on the edge after an
 insertion ends, so the full bit and the settled root arrive together.
 
-We checked that the bench sees the difference. The ``sift`` run sends the case (C = 63, tokens 0 to 61 at 5.0 and
+The bench was checked to see the difference. The ``sift`` run sends the case (C = 63, tokens 0 to 61 at 5.0 and
 above, token 62 at 1.0, token 63 at 3.0) on one expert, on all experts and across banks, and then again with 1 to 24
 idle cycles before token 63. A scratch copy of the RTL whose sift engine also publishes at the start of an append
 was built beside the committed one, and both ran ``+test=sift +seed=11``:

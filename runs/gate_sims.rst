@@ -4,8 +4,8 @@ Gate-level scan shift and reset simulations
 Both checks of ``gate_sim.mk`` were run on the global placement netlist (``3_2_global.v``, sha256 89508d98538c...),
 copied into the build folder first because the flow was rewriting it at the time. The checks were at 48534c1. The
 netlist has 15,893 flops and the scan chains are already stitched. The simulator ran the kit's cell models with zero
-delay and in four states, with our own SRAM models. Every cell of the netlist has a kit model (205 cell types, once
-the RVT models are copied under the LVT and SLVT names), so no model of our own was needed.
+delay and in four states, with the project's own SRAM models. Every cell of the netlist has a kit model (205 cell types, once
+the RVT models are copied under the LVT and SLVT names), so no model of the project's own was needed.
 
 Scan shift
 ----------

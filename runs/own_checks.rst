@@ -3,7 +3,7 @@ Own layout checks
 
 Three of the block's targets are not measured by the sign-off run: the SLVT share of the cells, the area that
 hold repair adds, and clock latency and skew over every register. Sign-off's own latency and skew figures count the
-registers of one tree level only, so we measure these ourselves with three scripts, run by the router as the flow
+registers of one tree level only, so the project measures these with three scripts of its own, run by the router as the flow
 stages are. Their make targets are in ``checks.mk`` and take ``DB``, ``NETLIST`` and ``STAGE`` (by default the final
 database, the final netlist and ``final``).
 
@@ -104,6 +104,6 @@ Not checked
 -----------
 
 * One RC model serves both corners, so SS and FF differ by their cells only.
-* The SPEF inputs were tried once, in the earlier run, with the SPEF of our routed copy read back for both corners.
+* The SPEF inputs were tried once, in the earlier run, with the SPEF of a routed copy read back for both corners.
   They gave the same figures as the extraction that wrote it.
 * The clock report's bad input is timed on estimated wires, not extracted ones.

@@ -39,8 +39,8 @@ left undecided and survived. The survivors, with the reasoning for each (none is
 * 16, scan_en stuck at 0 on the test-enable net that every clock gate shares. It shows only with scan_en high in
   functional operation, which the specification rules out, and in a bench run that held scan_en high for 200 cycles
   of a batch the unmutated design no longer matched the model, so no functional check can use it.
-* 22 (a survivor on 794a272 only), the root-stability wait comparing the level with its low bit inverted. We took
-  it for a one-cycle change of the wait and added alternating batches to the sift run (a large score, then one that
+* 22 (a survivor on 794a272 only), the root-stability wait comparing the level with its low bit inverted. It was
+  taken for a one-cycle change of the wait and added alternating batches to the sift run (a large score, then one that
   beats the root it leaves behind), which a copy of the RTL with this change passed. On cf555e1 the ``corners`` run
   catches it, so it does change outputs, and the reasoning above was wrong for it.
 * 30, bit 9 of the sinking entry's tie-break. The entry that sinks is always the newest token, so a tie with a child
