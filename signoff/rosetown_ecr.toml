@@ -50,6 +50,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds the test controls at 0"
 
+# The specification budgets the scan ports in shift mode only. In functional mode the scan inputs reach no timed
+# pin, and they keep shift mode's budget there, so that every input has a delay and a bound
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 # Bits 110 to 127 of each list beat are zero by the beat format
 [[allow]]
 what = "constant_output"
