@@ -58,7 +58,7 @@ control pins (``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``m_axis_t
 order so that the connections run straight across the abutment.
 
 The west edge carries the clocks, the resets, the register port and the scan pins. The south and east edges have no
-signal pins. Signals use M1 to M7 and the supply pins are the block's M9 straps, so the chip grid connects to the block
+signal pins. Signal wires use M2 to M7 (M1 only inside the cells) and the supply pins are the block's M9 straps, so the chip grid connects to the block
 on M9.
 
 The block's static IR drop limit of 2% per rail is the block's own share. The chip's grid down to the M9 straps adds

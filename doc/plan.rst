@@ -274,8 +274,8 @@ Every macro stands upright (R0 or mirrored), with each signal pin's centre on an
 it, so that the router reaches it along M4 or by a via from M5. The SRAM views cover the whole macro with M1 to M4
 obstructions and put their pins on M4 at one edge. Turned by 90 degrees, that edge runs along M4, and the router can
 neither run a wire into a pin nor drop a via on it without touching the obstruction: a first routing run with the
-slot memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "Upright
-macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core at 52%. The core
+slot memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "First
+pass to GDS", section "Upright macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core at 52%. The core
 is therefore made as tall as the slot memory plus one row of cells above it, 167.94 um, and the row lets the M9
 straps over the slot memory reach the core's rails, which they would otherwise never meet. At 1.6:1 this gives
 45,126 um2 and a starting utilization of 48.9% in the floorplan (49.9% after global placement) instead of 52%. Both
@@ -297,7 +297,7 @@ the reset synchronizers behind them. The pin order is a file that the floorplan 
 Power grid
 ----------
 
-Signals route on M1 to M7 and power on M8 (horizontal) and M9 (vertical), and the block's supply pins are the M9
+Signal wires run on M2 to M7, reaching the cells' M1 pins by vias, and power on M8 (horizontal) and M9 (vertical), and the block's supply pins are the M9
 straps. The M1 and M2 followpins reach M9 through via stacks where the straps cross them, and thin M8 straps between
 the rails join the M9 straps to each other. The macros' M4 supply stripes run east-west and reach every M9 strap that
 crosses them through via stacks. Static IR drop must stay within 2% on each rail with the workload's activity and the
