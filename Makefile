@@ -307,8 +307,13 @@ function: lib
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop
 
 signoff: $(OUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff/full.log
-	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
 
 # Approved list on the final netlist and database
 check-final-cells: $(OUT)/final.odb $(LIB)/approved_cells.txt
