@@ -84,8 +84,12 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - The slot memory lies turned, so its M4 supply stripes run parallel to the vertical M9 straps. No via joins
        them, and the grid check fails the macro's supply pins.
      - minor
-     - M8 straps across the macro's 20.33 um height, joined to its stripes by via stacks.
-     - The sign-off grid and IR checks on the first routed layout, and the layout picture.
+     - First M8 straps across the macro's 20.33 um height. Once routing showed that a turned macro's pins can't be
+       reached, every macro stands upright (plan, section "Floorplan"): the slot memory's M4 stripes then run
+       east-west under the M9 straps and join them by via stacks, and one row of cells above the macro joins those
+       straps to the core's rails.
+     - Sign-off's grid and IR checks on the routed layout (run record "Full sign-off run"), and the layout
+       picture.
    * - S1
      - C = 63. Expert 0 holds 62 entries whose lowest is 5.0. Token 62 scores 1.0 and is appended, so the heap
        reaches 63 entries while the new entry still sifts up from level 5. A full bit published at the append leaves
