@@ -250,7 +250,7 @@ check-floorplan-fails: $(FLOORPLAN_DB)
 	grep -q "FAIL slot memory" $(OUT)/check_floorplan_fails.log
 	grep -q "overlaps" $(OUT)/check_floorplan_fails.log
 	grep -q "FAIL core .* ratio" $(OUT)/check_floorplan_fails.log
-	grep -qE "^(FAIL|OPEN) utilization 7" $(OUT)/check_floorplan_fails.log
+	grep -q "^FAIL utilization" $(OUT)/check_floorplan_fails.log
 
 # Equivalence of the global placement netlist with the RTL; anything short of a proof fails
 

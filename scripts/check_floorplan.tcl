@@ -61,9 +61,12 @@ set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "core %.3f x %.3f um, ratio %.3f against %.2f, north edge the long one" $core_width $core_height $ratio $aspect_ratio]
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.04}] \
+# The listed miss is a utilization below the target (the core holds the upright slot memory), so only a low one
+# can be open; one above the band always fails
+set over [expr {$used > $utilization + 0.04}]
+result [expr {$used >= $utilization - 0.02 && !$over}] \
     [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2), started at %.0f%%" \
-        [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]] utilization
+        [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]] [expr {$over ? "" : "utilization"}]
 
 # Macros fixed inside the core, each signal pin's centre on a track of its layer and across it on a track of the
 # layer above, with channels of zero or at least the tap width
