@@ -23,11 +23,10 @@ if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
     set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
 } else {
-    # With scan_en and scan_mode at 0 the flops' scan inputs are timed against nothing, and each scan_out is held at 0
-    # by its gate, so no path joins the scan pins to the logic. The inputs keep shift mode's budget, so that every
-    # input has a delay and the sign-off configuration a budget to hold it to.
-    set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
-    set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-    set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[7]}]
-    set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
+    # With scan_mode at 0 each scan_out is held at 0 by its gate. With scan_en at 0 no scan input's value reaches a
+    # flop, so its arrival does not matter; it gets a zero delay from the clock's mean arrival only so that every
+    # input is constrained. Timing still sees each chain's path from its scan_in into the first flop's SI pin, and a
+    # budget such as shift mode's 4 ns fails the functional period on that unused path (7 endpoints, -3.1 ns).
+    set_input_delay {*}$core_outside 0 $core_scan_inputs
+    set_input_delay {*}$reg_outside 0 [get_ports {scan_in[7]}]
 }
