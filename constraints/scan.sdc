@@ -23,10 +23,14 @@ if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
     set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
 } else {
-    # With scan_mode at 0 each scan_out is held at 0 by its gate. With scan_en at 0 no scan input's value reaches a
-    # flop, so its arrival does not matter; it gets a zero delay from the clock's mean arrival only so that every
-    # input is constrained. Timing still sees each chain's path from its scan_in into the first flop's SI pin, and a
-    # budget such as shift mode's 4 ns fails the functional period on that unused path (7 endpoints, -3.1 ns).
+    # With scan_mode at 0 each scan_out is held at 0 by its gate. The scan inputs get a zero delay from the clock's
+    # mean arrival only so that every input is constrained.
     set_input_delay {*}$core_outside 0 $core_scan_inputs
     set_input_delay {*}$reg_outside 0 [get_ports {scan_in[7]}]
+    # False path: with scan_en at 0 every scan flop takes D, so no scan input's value reaches a flop in functional
+    # mode. Sign-off's equivalence check proves it: with scan_en and scan_mode at 0, every register's next state in
+    # the final netlist equals that in the synthesized netlist, which has no scan and does not read scan_in. Timed,
+    # the path from each scan_in into its chain's first SI pin would bind the functional period to a budget that the
+    # specification gives only in shift mode.
+    set_false_path -from [get_ports {scan_in[*]}]
 }

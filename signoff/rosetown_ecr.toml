@@ -50,14 +50,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; functional mode holds the test controls at 0"
 
-# The specification budgets the scan ports in shift mode only. In functional mode scan_en is 0, so no scan input's
-# value reaches a flop; the scan inputs get a zero delay from the clock's mean arrival only so that every input
-# is constrained
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
 # Bits 110 to 127 of each list beat are zero by the beat format
 [[allow]]
 what = "constant_output"
