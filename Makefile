@@ -229,6 +229,9 @@ check-setup-fails: $(OUT)/3_2_global.odb
 	! CHECK_SDC=tests/cases/loose_constraints.sdc $(PNR_RUN) -log $(OUT)/check_setup_fails.log flow/check_setup.tcl
 	grep -q "constraint matches nothing" $(OUT)/check_setup_fails.log
 	grep -q "untimed endpoint" $(OUT)/check_setup_fails.log
+	! CHECK_SDC=tests/cases/unlisted_false_path.sdc $(PNR_RUN) -log $(OUT)/check_setup_unlisted.log flow/check_setup.tcl
+	test "$$(grep -c '^FAIL untimed endpoint or clock pin: .*/SI$$' $(OUT)/check_setup_unlisted.log)" -eq 7
+	grep -q "excepted endpoint: .*reached only from scan_in\[1\]" $(OUT)/check_setup_unlisted.log
 
 # The supply check must reject a flop whose VDD pin is off its net
 check-supply-fails: $(OUT)/3_2_global.odb

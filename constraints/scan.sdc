@@ -27,6 +27,8 @@ if {$mode eq "shift"} {
     # mean arrival only so that every input is constrained.
     set_input_delay {*}$core_outside 0 $core_scan_inputs
     set_input_delay {*}$reg_outside 0 [get_ports {scan_in[7]}]
+    # The constraint check of the flow reads this list to tell excepted endpoints from untimed ones
+    set ::false_path_inputs [get_ports {scan_in[*]}]
     # False path: with scan_en at 0 every scan flop takes D, so no scan input's value reaches a flop in functional
     # mode. Sign-off's equivalence check proves it: with scan_en and scan_mode at 0, every register's next state in
     # the final netlist equals that in the synthesized netlist, which has no scan and does not read scan_in. Timed,

@@ -38,6 +38,36 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
         lappend untimed [get_full_name $port]
     }
 }
+# An endpoint that only inputs under a false path reach (false_path_inputs, set by the constraints with their
+# reason) is excepted, not untimed
+set excepted_inputs {}
+if {[info exists ::false_path_inputs]} {
+    foreach port $::false_path_inputs {
+        lappend excepted_inputs [get_full_name $port]
+    }
+}
+set left {}
+foreach name $untimed {
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+    set sources {}
+    if {$pin ne ""} {
+        foreach source [get_fanin -to $pin -startpoints_only -flat] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set excepted [expr {[llength $sources] > 0}]
+    foreach source $sources {
+        if {$source ni $excepted_inputs} {
+            set excepted 0
+        }
+    }
+    if {$excepted} {
+        puts "excepted endpoint: $name, reached only from [join $sources {, }] under a false path"
+    } else {
+        lappend left $name
+    }
+}
+set untimed $left
 foreach name $untimed {
     puts "FAIL untimed endpoint or clock pin: $name"
 }
