@@ -1,18 +1,66 @@
 CI flow
 =======
 
-``make ci-flow`` runs what CI runs on every landing, on eight threads: the restricted views, synthesis, the
+``.ci/run`` installs what is missing of make, Tcl, Python and coreutils, checks that the sign-off command and
+Verilator are there, and calls ``make ci``. That runs, on eight threads:
+
+* ``make function``: sign-off's lock, design, bench, coverage and mutant checks;
+* ``make ci-flow``: the restricted views, synthesis, the floorplan with the power grid and scan swap, stitching,
+  global placement, the approved-list check of every netlist and layout, the constraint check of both modes,
+  equivalence of the global placement netlist with the RTL, the early sign-off run on its DEF and the floorplan
+  check, with the failing cases of the approved-list, constraint, supply and floorplan checks; then the rest of the
+  layout to GDS (detailed placement, clock tree, global and detailed routing, the timing ECO and the GDS merge) and
+  the project's own checks on the final netlist and database (approved list, floorplan, SLVT share, hold-buffer
+  area, clock tree, scan shift and four-state reset), each with its failing case.
+
+The full sign-off run (``make signoff``) is not part of CI: it takes about 50 minutes and is run on the layout that
+the README's figures come from.
+
+Clean clones on 5d1e4ea and 689b13e
+------------------------------------
+
+Each run was made from a fresh clone of the main branch, with an empty home folder::
+
+    git clone /work/main /var/cache/rosetown/ciclone
+    cd /var/cache/rosetown/ciclone
+    HOME=$(mktemp -d) .ci/run
+
+On 5d1e4ea it passed in 1,594 s (26.6 minutes), and on 689b13e in 1,582 s (26.4 minutes), both with other runs
+sharing the machine for part of that time. Each final DEF had the same sha256 as the DEF built in the project's own
+checkout from the same layout inputs (ade1615c1b9e... and 3381832df28a...), so the flow repeats exactly at eight
+threads. The 689b13e layout is the one signed off (run record "Full sign-off run"). Per-step times were not taken.
+
+Three earlier clean-clone runs failed and were mended before these:
+
+* on a54ac52, the early run's sdc check failed the scan inputs' zero delay in functional mode, which had no port
+  budget (run record "Full sign-off run");
+* on 549a8a6, the floorplan check's failing case looked for a utilization of 7x% on its square core, which gives
+  80.0% since the core grew, so the case failed although the check rejected the core.
+* on ee4bba4, after 653 s, the flow's constraint check found the eight chains' first SI pins untimed in functional
+  mode, where the new false path from ``scan_in`` leaves them; the check now excepts an endpoint that only inputs
+  under that false path reach, and a case with the list cut to one input fails on the other seven.
+
+Earlier runs
+------------
+
+Before the layout reached GDS, ``make ci`` stopped after the floorplan check: 577 s on 794a272 and 649 s on
+cf555e1, both from clean clones with an empty home folder. The first record of the CI flow, from before those runs, follows.
+
+First CI flow
+-------------
+
+``make ci-flow`` then ran, on eight threads: the restricted views, synthesis, the
 floorplan with the power grid and scan swap, stitching, global placement, the approved-list check of every
 netlist and layout, the constraint check of both modes, equivalence of the global placement netlist with the
 RTL, the early sign-off run on its DEF and the floorplan check, and the failing cases of the approved-list,
-constraint, supply and floorplan checks. We timed it from a clean clone of the main branch::
+constraint, supply and floorplan checks. It was timed from a clean clone of the main branch::
 
     git clone /work/main /var/cache/rosetown/build/ciclone
     cd /var/cache/rosetown/build/ciclone
     make ci-flow
 
-The sign-off configuration and ``design.json`` were not yet committed, so both were copied into the clone by
-hand. Without them the early run has no input, and ``make ci-flow`` stops there.
+The sign-off configuration and ``design.json`` were not yet committed, so both were copied into the clone.
+Without them the early run has no input, and ``make ci-flow`` stops there.
 
 =================================== ============
 Step                                Wall time

@@ -31,7 +31,8 @@ Chain Clock      Flops Inversions Parity Buffers and inverters on links
 
 Every SDFH flop is on exactly one chain. The four flops of the two reset synchronizers are the only flops outside
 them. The inversions count each flop (the SDFH cells have only QN) and each inverter on the links. The Rosetown-ECR
-integration notes, section Test, still give the trial netlist's 2,235 to 2,238 flops for the ``clk_core`` chains.
+integration notes, section Test, gave the trial netlist's 2,235 to 2,238 flops for the ``clk_core`` chains at the
+time, and now give the final netlist's.
 
 Four-state reset
 ----------------
@@ -106,7 +107,7 @@ xprop-fails       pass     16.0 s
 The simulator ran on 4 threads. The four targets take about a minute together.
 
 Final netlist, eb1ec3f
----------------------
+----------------------
 
 Both failures above were mended. ``m_axis_tlast`` is now gated with ``m_axis_tvalid`` in the RTL (89052a6), so it is 0
 whenever no beat is offered, and the stitching drives each ``scan_out`` through an AND gate with ``scan_mode``, as the
@@ -136,6 +137,14 @@ Chain Clock      Flops Inversions Parity Buffers and inverters on links
 The buffers on the links are mostly hold buffers. The scan shift took 12 s and the reset run under 10 s. Both
 failing cases, made from this netlist, failed as before: the relinked chain 3 and the chain with one SE tied low in
 the scan shift, and the cut register-port reset in the reset run (``reg_ack`` and ``s_axis_tready`` unknown).
+
+Final netlist, 689b13e
+----------------------
+
+On the layout that the README's figures come from, both checks pass again in ``make signoff`` (run record "Full
+sign-off run"): all eight chains shift with the traced lengths (2,254 to 2,260 flops on ``clk_core``, 80 on
+``clk_reg``) and the reset run ends ``XPROP PASS``. Both failing cases ran in CI's clean clone of the same commit and
+failed as they should.
 
 What is not checked
 -------------------

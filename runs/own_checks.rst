@@ -39,6 +39,29 @@ maximum-delay bound in func mode (resets, scan) have none, and neither have the 
 ``m_axis_tdata[127:110]`` or the unused ``reg_addr[1:0]``. The report goes to
 ``build/rosetown_ecr/reports/clock_tree_<stage>.rpt``.
 
+Run on the final layout, 689b13e
+--------------------------------
+
+``make signoff`` ran the checks on the layout that the README's figures come from, right after its sign-off run
+(run record "Full sign-off run", which has the lines). All passed:
+
+========================= ================================ ================================================ =======
+Check                     Input                            Figure                                           Result
+========================= ================================ ================================================ =======
+SLVT share                final netlist                    3.6% (2,435 of 67,308 logic cells)               pass
+hold buffers              final database                   3.89% (5,376 buffers, 434.2 of 11,172.1 um2)     pass
+hold buffer lists         final database                   tree 2,609, global route 1,650, ECO 1,117        pass
+clock skew, ``clk_core``  final database, extracted        53.2 ps at SS, 29.0 ps at FF (late)              pass
+clock skew, ``clk_reg``   final database, extracted        3.5 ps at SS, 1.9 ps at FF                       pass
+port registers            final database, extracted        542 on ``clk_core``, worst -19.3 ps (SS)         pass
+                                                           77 on ``clk_reg``, worst -2.4 ps (SS)
+macro clock pins          final database, extracted        21 of 21 at or before their branch's mean,       pass
+                                                           least margin 5.2 ps
+========================= ================================ ================================================ =======
+
+The mean late insertion delay is 280.6 ps on ``clk_core`` at SS (252.7 to 305.9 ps) and 105.3 ps on ``clk_reg``.
+The failing cases ran in CI's clean clone of 689b13e and failed as they should.
+
 Run on eb1ec3f
 --------------
 

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Layout figures are from detailed placement at the slow
-corner with estimated wires and ideal clocks; no run has reached global routing, so overflow and DRC counts do not
-exist yet. Area is the core area with the synthesized cell area in brackets.
+Every run of the flow that decided something, newest last. Up to cf555e1 the figures are from detailed placement at
+the slow corner with estimated wires and ideal clocks. From e6d7972 on they are sign-off's, on the routed and
+extracted layout, worst over SS, TT and FF (setup at SS). Area is the core area of the floorplan with the synthesized
+cell area in brackets. DRC counts the deck's markers in the rules that sign-off judges.
 
 ========================= ========= ================ ================ ============== ======== ======= ===============
 Run                       Stage     Setup WNS (func) Setup TNS (func) Hold WNS       Overflow DRC     Area (um2)
@@ -12,9 +13,26 @@ first synthesis, 189d53c  placement +30.3 ps         0                +7.5 / +3.
 smaller units, 1b05a4f    placement +39.5 ps         0                +9.1 / +3.3 ps not run  not run 42,420 (8,871)
 packed root keys, 790f66c placement -4.7 ps          -4.7 ps          +7.4 / +4.5 ps not run  not run 42,420 (8,871)
 offset pipeline, cf555e1  placement +26.0 ps         0                +8.5 / +4.5 ps not run  not run 42,561 (8,950)
+turned macros, e6d7972    routing   not timed        not timed        not timed      none     1,354   42,561 (8,950)
+                                                                                              router
+upright macros, e6d7972   sign-off  +40.1 ps         0                +6.5 / -9.5 ps none     3,542   45,126 (8,949)
+hook-up and stacks,       sign-off  +69.1 ps         0                +6.8 / +6.8 ps none     0       45,126 (8,949)
+eb1ec3f
+scan input delays,        sign-off  +45.0 ps         0                +6.3 ps        none     1       45,126 (8,949)
+5f2d298                                                               (worst)
+no M1 wires, 4 ns scan    sign-off  -3,114.7 ps      -21.6 ns         +6.9 ps        none     0       45,126 (8,949)
+budget, e7d5eb6                                                       (worst)
+zero scan budget,         sign-off  +47.1 ps         0                +6.6 ps        none     0       45,126 (8,949)
+702e64d                                                               (worst)
+scan false path,          sign-off  +66.5 ps         0                +9.4 / +9.4 ps none     0       45,126 (8,949)
+ee4bba4 and 689b13e
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
-Hold is given as func / shift. Shift setup has over 5 ns of slack in every run. The first run used the RTL of the
+Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
+has over 5 ns of slack in every run. The e7d5eb6 run misses setup only on the seven paths from ``scan_in`` into each
+``clk_core`` chain's first SI pin in functional mode (run record "Full sign-off run"). The last row's layout, built
+from ee4bba4 and again from 689b13e with the same final DEF, is the one that the README's figures come from. The turned-macro run stopped at
+detailed routing, whose violations are the router's, and its timing was not read. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
 Records
@@ -26,3 +44,7 @@ Records
 * "Full bit published at the append": the filter case of the second plan review, and the failing copy of the RTL.
 * "Sign-off function checks and early run": CI's sign-off excerpts and the surviving mutants.
 * "Gate-level simulation of the synthesized netlist": every bench run from random and all-ones starts.
+* "First pass to GDS": upright macros, the SRAM clock hook-up, the power via stacks and the first full sign-off run.
+* "Full sign-off run": the sign-off run of the layout that the README's figures come from.
+* "Own layout checks": SLVT share, hold-buffer area, and clock latency and skew.
+* "Gate-level scan shift and reset simulations": every chain of the final netlist, and the four-state reset run.
