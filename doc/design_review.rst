@@ -48,8 +48,10 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - Every clock gate's enable is forced on while its domain is in reset, and the minimum reset length counts the
        gate's latency.
      - ``test=reset_core`` resets with every unit idle, then checks a batch. Sign-off's gate-level simulation runs
-       every bench run on the synthesized netlist from three random starts and from all ones, and all pass (run
-       record "Gate-level simulation of the synthesized netlist"). The final netlist waits for routing.
+       every bench run on the synthesized and on the final netlist from three random starts and from all ones, and
+       all pass (run records "Gate-level simulation of the synthesized netlist" and "Full sign-off run"). The
+       four-state reset run of the final netlist finds no control output unknown after reset (run record
+       "Gate-level scan shift and reset simulations").
    * - R5
      - The sink holds ``m_axis_tready`` low from batch n's first output beat. Batch n frees its heaps, a short batch
        n+1 arrives, and its passes rewrite the token table and the slots from 0, so batch n's early tokens carry batch
@@ -88,8 +90,7 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
        reached, every macro stands upright (plan, section "Floorplan"): the slot memory's M4 stripes then run
        east-west under the M9 straps and join them by via stacks, and one row of cells above the macro joins those
        straps to the core's rails.
-     - Sign-off's grid and IR checks on the routed layout (run record "Full sign-off run"), and the layout
-       picture.
+     - Sign-off's grid and IR checks on the routed layout (run record "Full sign-off run").
    * - S1
      - C = 63. Expert 0 holds 62 entries whose lowest is 5.0. Token 62 scores 1.0 and is appended, so the heap
        reaches 63 entries while the new entry still sifts up from level 5. A full bit published at the append leaves
@@ -110,5 +111,6 @@ R8 with the original six-bank queue and fails as it should, and passes the S1 ca
 the full bit published at the append fails. A copy of the RTL with the full bit published at the append fails
 ``test=sift`` (run record "Full bit published at the append"). The workload measures 9,222 cycles against the model's 8,990.
 
-The gate-level simulation of R4 has run on the synthesized netlist and passes. Not run yet: the same on the final
-netlist, and the grid and IR checks of R9, because the layout is not routed yet. The layout picture shows the slot memory's M8 straps only faintly at its size.
+The gate-level simulation of R4 has run on the synthesized and the final netlist and passes, and the four-state reset
+run of the final netlist passes. The grid and IR checks of R9 have run on the routed layout and pass (run record
+"Full sign-off run"). The layout picture is too small to show the slot memory's via stacks.

@@ -72,7 +72,9 @@ The block has eight scan chains, with ``scan_in`` and ``scan_out`` bit i as chai
 and chain 7 holds 80. Each chain inverts or not by its count of scan flops and inverters, as the chain trace of
 ``make scan-shift`` reports it. Each chain's last flop reaches its ``scan_out`` pin through an AND gate with
 ``scan_mode``, so the outputs are 0 in functional mode. Shift runs at 100 MHz with 4.0 ns allowed outside the block on
-each scan port. The two reset synchronizers are the only flops outside the chains.
+each scan port. The two reset synchronizers are the only flops outside the chains. In functional mode, with
+``scan_en`` and ``scan_mode`` at 0, the block's constraints give ``scan_in`` a zero delay and a false path, since no
+scan input reaches a flop there; the chip's functional constraints can treat these pins the same way.
 
 Hand-off views
 --------------

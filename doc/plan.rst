@@ -273,14 +273,14 @@ every macro and pin by query.
 Every macro stands upright (R0 or mirrored), with each signal pin's centre on an M4 track and on an M5 track across
 it, so that the router reaches it along M4 or by a via from M5. The SRAM views cover the whole macro with M1 to M4
 obstructions and put their pins on M4 at one edge. Turned by 90 degrees, that edge runs along M4, and the router can
-neither run a wire into a pin nor drop a via on it without touching the obstruction: a first routing run with the
-slot memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "First
-pass to GDS", section "Upright macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core at 52%. The core
-is therefore made as tall as the slot memory plus one row of cells above it, 167.94 um, and the row lets the M9
-straps over the slot memory reach the core's rails, which they would otherwise never meet. At 1.6:1 this gives
-45,126 um2 and a starting utilization of 48.9% in the floorplan (49.9% after global placement) instead of 52%. Both
-targets can't be met with an upright slot memory, and the pin edge needs the length, so the aspect ratio was kept and
-the utilization is an open item.
+neither run a wire into a pin nor drop a via on it without touching the obstruction: a first routing run with the slot
+memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "First pass to GDS",
+section "Upright macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core
+at 52%. The core is therefore made as tall as the slot memory plus one row of cells above it, 167.94 um, and the row
+lets the M9 straps over the slot memory reach the core's rails, which they would otherwise never meet. At 1.6:1 this
+gives 45,126 um2 and a starting utilization of 49.3% in the floorplan (50.0% after global placement, floorplan check
+on 689b13e) instead of 52%. Both targets can't be met with an upright slot memory, and the pin edge needs the length,
+so the aspect ratio was kept and the utilization is an open item.
 
 The north edge carries both streams in the neighbour's expert order, west to east:
 
@@ -562,8 +562,8 @@ waits for it to fall before it takes a request, so a stale acknowledge never com
 Estimates
 ---------
 
-Several figures in this plan are estimates and will be replaced as the flow produces real ones. The SRAM timing,
-including the loop budgets and the clock offset of the macro pins, rests on typical-only views with a 10% derate. The
-cell count, cell area and outline are now those of the trial netlist, and the band heights are the floorplan's. The macro powers used
-for IR drop are the stated estimates. In the cycle budget, the bank phase comes from a model run and the whole batch from the
+Several figures in this plan are estimates. The SRAM timing, including the loop budgets and the clock offset of the
+macro pins, rests on typical-only views with a 10% derate. The cell count and cell area are those of the synthesized
+netlist, and the outline and band heights are the floorplan's (the README and the run records give the routed
+layout's). The macro powers used for power and IR drop are the stated estimates. In the cycle budget, the bank phase comes from a model run and the whole batch from the
 testbench, while the split between the first slice's 200 cycles and the 100 cycles of latency is still an estimate.
