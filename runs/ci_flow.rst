@@ -25,10 +25,10 @@ Each run was made from a fresh clone of the main branch, with an empty home fold
     cd /var/cache/rosetown/ciclone
     HOME=$(mktemp -d) .ci/run
 
-On 5d1e4ea it passed in 1,594 s (26.6 minutes), and on 689b13e in 1,582 s (26.4 minutes), both with other runs
-sharing the machine for part of that time. Each final DEF had the same sha256 as the DEF built in the project's own
-checkout from the same layout inputs (ade1615c1b9e... and 3381832df28a...), so the flow repeats exactly at eight
-threads. The 689b13e layout is the one signed off (run record "Full sign-off run"). Per-step times were not taken.
+On 5d1e4ea it passed in 1,594 s (26.6 minutes), on 689b13e in 1,582 s (26.4 minutes) and on 9f5a542 (records
+since 689b13e) in 1,506 s, each with other runs sharing the machine for part of that time. Each final DEF had the same sha256 as the DEF built in the project's own
+checkout from the same layout inputs (ade1615c1b9e... and 3381832df28a..., the latter again on 9f5a542), so the
+flow repeats exactly at eight threads. The 689b13e layout is the one signed off (run record "Full sign-off run"). Per-step times were not taken.
 
 Three earlier clean-clone runs failed and were mended before these:
 

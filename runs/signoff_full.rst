@@ -223,7 +223,10 @@ not the same figures as these.
 Not checked
 ~~~~~~~~~~~
 
-* DRC ran on 101 of the die's 504 windows, drawn by the default seed; no other seed was run.
+* DRC ran on 101 of the die's 504 windows, drawn by the default seed. A second draw on the same layout
+  (``signoff run signoff/rosetown_ecr.toml --only drc --seed 2``, 26 minutes on four jobs) also passed, 3 of 3, with
+  74,207 markers in the 20 rules that stock blocks break too. The two draws may overlap, and the rest of the die
+  has not been checked by the deck.
 * The kit has no antenna rules and no LVS deck, so sign-off judged no antenna, and its LVS traced metal only.
 * The macros have no layout and typical-only timing views; their timing, power and IR drop are estimates.
 * Power is read at TT from an activity run without cell delays, so glitch power is left out.
