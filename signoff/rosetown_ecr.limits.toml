@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 placed cells; the ceiling is twice that
+# The specification plans about 50,000 placed cells. The size check's setting is twice that, because synthesis
+# settings alone move the count by half; the cell count against the plan is reported apart from this check.
 cells = 100000
 
 # Setup at SS (0.63 V, 100 C), hold at SS and FF
@@ -93,3 +94,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 10000
+
+# Outline at RTL freeze: a 1.6:1 rectangle at 52% starting utilization. The frozen design starts with 10,273 um2 of
+# cells (flops at their scan size) and 11,974 um2 of macros, so the core is 22,247 / 0.52 = 42,783 um2, or
+# 261.8 x 163.6 um on the row and site grid, and the die with a 1.08 um margin 264.0 x 165.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 43800
