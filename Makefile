@@ -248,12 +248,13 @@ check-floorplan: $(FLOORPLAN_DB)
 # core
 check-floorplan-fails: $(FLOORPLAN_DB)
 	env CHECK_DB=$(FLOORPLAN_DB) $(PNR_RUN) tests/cases/bad_floorplan.tcl
-	! env CHECK_DB=$(OUT)/bad_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(OUT)/check_floorplan_fails.log
+	! env CHECK_DB=$(OUT)/bad_floorplan.odb CHECK_START_DEF=$(OUT)/bad_floorplan.def $(PNR_RUN) scripts/check_floorplan.tcl \
+		> $(OUT)/check_floorplan_fails.log
 	cat $(OUT)/check_floorplan_fails.log
 	grep -q "FAIL slot memory" $(OUT)/check_floorplan_fails.log
 	grep -q "overlaps" $(OUT)/check_floorplan_fails.log
 	grep -q "FAIL core .* ratio" $(OUT)/check_floorplan_fails.log
-	grep -q "^FAIL utilization" $(OUT)/check_floorplan_fails.log
+	grep -q "^FAIL starting utilization" $(OUT)/check_floorplan_fails.log
 
 # Equivalence of the global placement netlist with the RTL; anything short of a proof fails
 

@@ -44,29 +44,74 @@ set core_height [expr {$core_top - $core_bottom}]
 set die [$block getDieArea]
 
 # Outline and utilization
-set cell_area 0.0
-set macro_area 0.0
+# Cells and taps count at their placed size, fillers not at all
+proc used_area {block} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![regexp {FILLER|DECAP} [$master getName]]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    list $cells $macros [expr {[um [$core dx]] * [um [$core dy]]}]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } elseif {![regexp {FILLER|DECAP} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
     }
 }
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "core %.3f x %.3f um, ratio %.3f against %.2f, north edge the long one" $core_width $core_height $ratio $aspect_ratio]
-set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-# The listed miss is a utilization below the target (the core holds the upright slot memory), so only a low one
-# can be open; one above the band always fails
-set over [expr {$used > $utilization + 0.04}]
-result [expr {$used >= $utilization - 0.02 && !$over}] \
-    [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2), started at %.0f%%" \
-        [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]] [expr {$over ? "" : "utilization"}]
+
+# The target is the starting utilization, so it is measured on the floorplan's DEF, after the scan swap. The
+# listed miss is a start below the target (the core holds the upright slot memory), so only a low one can be open.
+set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : "$out_dir/2_floorplan.def"}]
+set channel [open $start_def r]
+set start_cells 0.0
+set start_macros 0.0
+set start_core 0.0
+set in_components 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2]} {
+        set start_core [expr {([um [expr {$x2 - $x1}]] - 2 * $core_margin) * ([um [expr {$y2 - $y1}]] - 2 * $core_margin)}]
+    } elseif {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        set in_components 0
+    } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || $master eq ""} {
+            error "$start_def: master $master_name is not in the library"
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set start_macros [expr {$start_macros + $area}]
+        } elseif {![regexp {FILLER|DECAP} $master_name]} {
+            set start_cells [expr {$start_cells + $area}]
+        }
+    }
+}
+close $channel
+if {$start_core <= 0 || $start_cells <= 0} {
+    error "$start_def: no die area or no cells read"
+}
+set start [expr {($start_cells + $start_macros) / $start_core}]
+set over [expr {$start > $utilization + 0.04}]
+result [expr {$start >= $utilization - 0.02 && !$over}] \
+    [format "starting utilization %.1f%% in %s (cells and taps %.1f um2, macros %.1f um2, core %.1f um2) against %.0f%%" \
+        [expr {100 * $start}] [file tail $start_def] $start_cells $start_macros $start_core \
+        [expr {100 * $utilization}]] [expr {$over ? "" : "utilization"}]
+lassign [used_area $block] cell_area macro_area core_area
+puts [format "INFO utilization %.1f%% in %s (cells and taps %.1f um2, macros %.1f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] [file tail $database] $cell_area $macro_area]
 
 # Macros fixed inside the core, each signal pin's centre on a track of its layer and across it on a track of the
 # layer above, with channels of zero or at least the tap width

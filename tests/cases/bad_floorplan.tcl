@@ -39,5 +39,8 @@ foreach box [$second getBoxes] {
 # A core cut to a square, which breaks the outline's ratio and raises the utilization
 set core [$block getCoreArea]
 $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [expr {[$core xMin] + [$core dy]}] [$core yMax]]
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + [$die dy]}] [$die yMax]]
 
 write_db $out_dir/bad_floorplan.odb
+write_def $out_dir/bad_floorplan.def
