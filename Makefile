@@ -288,16 +288,10 @@ $(OUT)/early.log: $(OUT)/3_2_global.def $(SIGNOFF_CONFIG) design.json $(SDC_FILE
 flow: $(OUT)/3_2_global.odb check-setup check-cells-fails check-setup-fails check-supply-fails equiv early \
 	check-floorplan check-floorplan-fails
 
-# The layout to GDS with the project's own checks on the final netlist and database, each shown failing once
-OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails
-
-layout-checks: $(OUT)/final.gds
-	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) $(OWN_CHECK_FAILS)
-
+# CI stops at global placement, where the specification's CI list ends. The rest of the layout, the own checks on
+# the final netlist and database and their failing cases run with the full sign-off.
 ci-flow:
 	$(MAKE) THREADS=8 flow
-	$(MAKE) THREADS=8 layout-checks
 
 # Sign-off's function checks: the lock, design.json, the bench, its coverage and its mutants
 
@@ -307,15 +301,20 @@ function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Full sign-off of the routed design: the layout to GDS, every check of the sign-off command in both modes at
-# every corner, and the project's own checks. Every own check runs, and the target fails if any of them failed.
+# every corner, and the project's own checks on the final netlist and database, each also shown failing once. Every
+# own check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop
+OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails
+
+layout-checks: $(OUT)/final.gds
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
 signoff: $(OUT)/final.gds
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/signoff/own_checks.log; \
+	$(MAKE) layout-checks 2>&1 | tee build/signoff/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
