@@ -1652,6 +1652,35 @@ module rosetown_ecr_tb;
     return batch;
   endfunction
 
+  // Ties met by a sinking entry. At C = 3 token 0 (1.0) is the root of a full heap and tokens 1 and 2 hold 9.0 and 2.0,
+  // the 2.0 on the right for even experts and on the left for odd ones. A 2.0 at token LATE then replaces the root
+  // and meets the child of equal score, and a 3.0 at LATE + 88 replaces the root again. LATE is 512 for experts 4k
+  // and 4k + 1 and 100 for the others, so every bank sinks a token on each side of 512 against a tie on each side.
+  // The lower token wins each tie, so C = 3 keeps tokens 1, 2 and LATE + 88. At C = 2 token 1 holds the 2.0 and
+  // token 2 a 0.5, so the 2.0 that sinks meets a lone left child, and C = 2 keeps tokens 1 and LATE + 88.
+  localparam score_t BF16_HALF = 16'h3F00;
+  localparam score_t BF16_TWO = 16'h4000;
+  localparam score_t BF16_NINE = 16'h4110;
+
+  function automatic int tie_late(int expert);
+    return (expert % 4 < 2) ? 512 : 100;
+  endfunction
+
+  function automatic ecr_batch tie_sink_batch(string label, bit lone_child);
+    ecr_batch batch = new(1024, label);
+    for (int e = 0; e < EXPERTS; e++) begin
+      bit left = lone_child || e % 2;
+      int late = tie_late(e);
+      for (int t = 0; t < 1024; t++) batch.score[t][e] = BF16_HALF;
+      batch.score[0][e] = BF16_ONE;
+      batch.score[1][e] = left ? BF16_TWO : BF16_NINE;
+      batch.score[2][e] = lone_child ? BF16_HALF : left ? BF16_NINE : BF16_TWO;
+      batch.score[late][e] = BF16_TWO;
+      batch.score[late + 88][e] = BF16_THREE;
+    end
+    return batch;
+  endfunction
+
   task automatic run_sift();
     int capacities [4] = '{63, 32, 7, 1};
     ecr_batch batch;
@@ -1688,6 +1717,26 @@ module rosetown_ecr_tb;
     set_capacity(63);
     send(alternating_batch("alternating, expert 0", 0, 0));
     send(alternating_batch("alternating, experts 20 and 21", 20, 21));
+    wait_idle();
+
+    // Ties against the sinking entry, at C = 3 with two children and at C = 2 with a lone left child
+    batch = tie_sink_batch("sinking tie, C 3", 0);
+    for (int e = 0; e < 4; e++) begin
+      batch.expert_list(3, e, kept);
+      if (!same_list(kept, '{e % 2 ? 2 : 1, tie_late(e) + 88, e % 2 ? 1 : 2}))
+        fail($sformatf("model keeps %p in the sinking tie case at C = 3, expert %0d", kept, e));
+    end
+    set_capacity(3);
+    send(batch);
+    wait_idle();
+    batch = tie_sink_batch("sinking tie, C 2", 1);
+    for (int e = 0; e < 4; e++) begin
+      batch.expert_list(2, e, kept);
+      if (!same_list(kept, '{tie_late(e) + 88, 1}))
+        fail($sformatf("model keeps %p in the sinking tie case at C = 2, expert %0d", kept, e));
+    end
+    set_capacity(2);
+    send(batch);
     wait_idle();
 
     // Slightly more tokens than C
