@@ -34,21 +34,7 @@ set site_width 0.054
 set row_height 0.270
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 
-# Macros stand upright, since their M4 pins can't be reached on an edge that runs along M4. The slot memory is
-# then taller than a core sized for the utilization, and the core grows to hold it with a row of cells above it.
-# The M9 straps over the slot memory reach the supply rails in that row, and without it they would join the
-# macro alone.
-set tallest 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set tallest [expr {max($tallest, [[$inst getMaster] getHeight] / double($dbu))}]
-    }
-}
-set needed [expr {$tallest + $macro_row_halo + 2 * $row_height}]
-if {$core_height < $needed} {
-    puts [format "Floorplan: core height raised from %.3f to hold a %.3f um macro and a row" $core_height $tallest]
-    set core_height [expr {ceil($needed / $row_height) * $row_height}]
-}
+# The slot memory lies turned along the north edge, so no macro sets a height beyond the utilization's
 set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
@@ -168,21 +154,24 @@ proc height_of {inst} {
     return [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
 }
 
-# Slot memory upright along the east edge, flush with the core's corner, its pins facing west to the inversion logic
+# Slot memory turned along the north edge, centred under the stream pins, its pins facing south to the streamer
 set slot_memory [macros_of fakeram7_2048x39]
 if {[llength $slot_memory] != 1} {
     error "expected one slot memory, found [llength $slot_memory]"
 }
 set slot_memory [lindex $slot_memory 0]
-set slot_left [expr {$core_right - [width_of $slot_memory] - $site_width / 2}]
-place_facing $slot_memory $slot_left $core_bottom west {R0 MX}
-set slot_left [expr {[[$slot_memory getBBox] xMin] / double($dbu)}]
+set slot_length [height_of $slot_memory]
+set slot_depth [width_of $slot_memory]
+set slot_left [expr {($core_left + $core_right - $slot_length) / 2}]
+set slot_bottom [expr {$core_top - $slot_depth - $row_height}]
+place_facing $slot_memory $slot_left $slot_bottom south {R90 R270 MXR90 MYR90}
+set slot_bottom [expr {[[$slot_memory getBBox] yMin] / double($dbu)}]
 
-# Columns west of the slot memory, each under its lane group. Macro widths are no whole number of sites, so
+# Four columns across the core, each under its lane group. Macro widths are no whole number of sites, so
 # neighbours on the grid cannot abut: they keep a full channel.
 set channel_step [expr {ceil($macro_channel / $site_width) * $site_width}]
 set columns 4
-set columns_right [expr {$slot_left - $channel_step}]
+set columns_right $core_right
 set column_pitch [expr {floor(($columns_right - $core_left + $channel_step) / $columns / $site_width) * $site_width}]
 
 # Token tables along the south edge, one at the west side of each column, with their pins facing east into it
@@ -207,7 +196,7 @@ set bank_gap [expr {$column_pitch - $channel_step - 2 * $heap_width}]
 if {$bank_gap < $macro_channel} {
     error "bank logic gap of $bank_gap um is under $macro_channel um"
 }
-set upper_bottom [expr {$core_top - $north_band - $heap_height}]
+set upper_bottom [expr {$slot_bottom - $macro_channel - $heap_height}]
 set lower_bottom [expr {($upper_bottom - $heap_height + $tables_top) / 2}]
 if {$upper_bottom - $lower_bottom - $heap_height < $macro_channel || $lower_bottom - $tables_top < $macro_channel} {
     error "bank rows leave a channel under $macro_channel um"

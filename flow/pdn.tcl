@@ -24,5 +24,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_row_halo -default
 add_pdn_connect -grid upright_macros -layers {M4 M9} -cut_pitch 0.114 -max_columns $stack_cuts
 
+# Turned slot memory: its M4 stripes run north-south, beside the M9 straps, so M8 straps cross it. Four cuts a
+# column keep the stacks' pads within the deck's width limits.
+define_pdn_grid -name turned_macros -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $macro_row_halo -default
+add_pdn_stripe -grid turned_macros -layer M8 -width $strap_width -pitch $turned_macro_strap_pitch -spacing 1.0 -offset 1.0
+add_pdn_connect -grid turned_macros -layers {M4 M8} -cut_pitch 0.114 -max_rows $stack_cuts
+add_pdn_connect -grid turned_macros -layers {M8 M9} -cut_pitch 0.114
+
 pdngen
 
