@@ -76,6 +76,13 @@ $(LIB)/fakeram%.lef:
 	@mkdir -p $(LIB)
 	cp $(KIT)/lef/fakeram$*.lef $@
 
+# Routing view of the turned slot memory, its pins drawn as the stubs that the final stage adds
+STUB_OUT = 0.096
+STUB_ACROSS = 0.046
+
+$(LIB)/fakeram7_2048x39_routing.lef: $(LIB)/fakeram7_2048x39.lef scripts/extend_pins.tcl
+	tclsh scripts/extend_pins.tcl $< $@ $(STUB_OUT) $(STUB_ACROSS)
+
 $(LIB)/approved_cells.txt: $(LIB_VIEWS)
 	$(UNCHANGED) || { \
 	tclsh scripts/restrict_library.tcl approved $@ $(filter %_SS.lib,$(CELL_LIBS)) $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) && \
@@ -105,7 +112,7 @@ export DESIGN LIB OUT
 
 floorplan: $(OUT)/2_floorplan.odb
 
-$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl \
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(LIB)/fakeram7_2048x39_routing.lef $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/pdn.tcl \
 		flow/scan_insert.tcl flow/check_supply.tcl $(SDC_FILES) tools/tools.mk
 	$(UNCHANGED) || { \
 	$(PNR_RUN) -log $(OUT)/2_floorplan.log flow/floorplan.tcl && \

@@ -37,6 +37,27 @@ set supply_grid_check 1
 source flow/check_supply.tcl
 
 # Written ahead of the final extraction, which drops the router's patches
+# Stubs of the turned slot memory
+# Each pin of the routing view is the stub, so its box in the layout is the metal to draw. The stubs are special
+# wiring of the pins' nets, which the router leaves as it is.
+set stub_layer [[ord::get_db_tech] findLayer M4]
+set stub_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $stubbed_macro} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set box [$pin getBBox]
+        set wire [odb::dbSWire_create [$pin getNet] ROUTED]
+        odb::dbSBox_create $wire $stub_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        incr stub_count
+    }
+}
+puts "Stubs: $stub_count drawn at the pins of $stubbed_macro"
+
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v

@@ -10,6 +10,10 @@ set vt_flavours {LVT RVT SLVT}
 set cell_groups {INVBUF SIMPLE AO OA SEQ}
 set macros {fakeram7_128x64 fakeram_256x64 fakeram7_2048x39}
 
+# The turned slot memory's pins are reached through M4 stubs: the router sees each pin as its stub, and the final
+# stage draws the stubs
+set stubbed_macro fakeram7_2048x39
+
 proc read_views {corner} {
     global lib_dir vt_flavours cell_groups macros
     foreach vt $vt_flavours {
@@ -45,7 +49,11 @@ proc read_physical_views {} {
         read_lef -library $lib_dir/asap7sc7p5t_28_${vt}_1x.lef
     }
     foreach macro $macros {
-        read_lef -library $lib_dir/$macro.lef
+        if {$macro eq $::stubbed_macro} {
+            read_lef -library $lib_dir/${macro}_routing.lef
+        } else {
+            read_lef -library $lib_dir/$macro.lef
+        }
     }
 }
 
