@@ -72,7 +72,7 @@ result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "core %.3f x %.3f um, ratio %.3f against %.2f, north edge the long one" $core_width $core_height $ratio $aspect_ratio]
 
 # The target is the starting utilization, so it is measured on the floorplan's DEF, after the scan swap. The
-# listed miss is a start below the target (the core holds the upright slot memory), so only a low one can be open.
+# listed miss is a start below the target, so only a low one can be open.
 set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : "$out_dir/2_floorplan.def"}]
 set channel [open $start_def r]
 set start_cells 0.0
@@ -243,8 +243,8 @@ foreach inst $macros {
     set box [$inst getBBox]
     switch -- $master {
         fakeram7_2048x39 {
-            result [expr {$side eq "west" && [um [$box xMax]] > $core_left + $core_width - 0.1}] \
-                "slot memory [$inst getName] on the east edge, pins $side (west wanted)"
+            result [expr {$side eq "south" && [um [$box yMax]] > $core_top - 1.0}] \
+                "slot memory [$inst getName] turned along the north edge, pins $side (south wanted)"
         }
         fakeram_256x64 {
             result [expr {$side eq "east" && [um [$box yMin]] < $core_bottom + 0.1}] \
@@ -262,14 +262,9 @@ foreach inst $macros {
         }
     }
 }
-# The columns share the core west of the slot memory
+# The columns share the whole core width
 set columns [expr {[dict size $banks] / 2}]
 set field_right [expr {$core_left + $core_width}]
-foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
-        set field_right [um [[$inst getBBox] xMin]]
-    }
-}
 dict for {bank pair} $banks {
     set pair [lsort -real -index 0 $pair]
     lassign [lindex $pair 0] west_x west_y west_side west_name

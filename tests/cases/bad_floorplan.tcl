@@ -1,4 +1,4 @@
-# Floorplan check input with known faults: the slot memory turned so that its pins face south, a token
+# Floorplan check input with known faults: the slot memory stood upright, so that its pins face west, a token
 # table moved onto its neighbour, two north pins swapped out of order, and a square core
 
 source flow/settings.tcl
@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
         $inst setPlacementStatus PLACED
-        $inst setOrient R90
+        $inst setOrient R0
         $inst setPlacementStatus FIRM
     }
 }
