@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} {
             continue
         }
         set box [$pin getBBox]
