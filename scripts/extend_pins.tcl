@@ -3,8 +3,12 @@
 # which 96 nm lie outside the macro. The depth is an odd multiple of the 24 nm minimum, as the deck asks, and leaves
 # an M4 track for a via 24 nm clear of the macro. The router then reaches each pin by a via beside the macro instead of inside
 # its obstruction.
+#
+# A stub is wide metal for the router's rules (over 25 nm), which asks 72 nm to any other M4. The router treats the
+# pin as narrow, so the macro's M4 obstruction is carried out past the stubs by that spacing, and the router's own
+# via inside each stub is the only M4 it draws there.
 
-lassign $argv source target stub_out stub_across
+lassign $argv source target stub_out stub_across keepout
 
 set channel [open $source r]
 set lines [split [read $channel] \n]
@@ -13,7 +17,17 @@ close $channel
 set output {}
 set pin ""
 set signal 0
+set obstruction 0
+set layer ""
 foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set obstruction 1
+        set signal 0
+    } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$obstruction && $layer eq "M4" && [regexp {^(\s*)RECT\s+0\S*\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent y1 x2 y2]} {
+        set line [format "%sRECT %.3f %s %s %s ;" $indent [expr {-$stub_out - $keepout}] $y1 $x2 $y2]
+        incr obstruction
+    }
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
         set signal 0
     } elseif {[regexp {^\s*USE\s+SIGNAL} $line]} {
@@ -27,6 +41,10 @@ foreach line $lines {
             $x2 [expr {$centre + $stub_across / 2.0}]]
     }
     lappend output $line
+}
+
+if {$obstruction != 2} {
+    error "$source: no M4 obstruction from the west edge found to carry out past the stubs"
 }
 
 set channel [open $target w]
