@@ -247,40 +247,40 @@ flops, so no chain crosses a clock domain. The RTL ties ``scan_out`` to 0 and th
 Floorplan
 ---------
 
-The data flow runs from the north edge down to the banks and the token tables, east to the slot memory, and back up
-to the north edge. The outline is a 1.6:1 rectangle, planned at 248 x 155 um. Its core is 268.70 x 167.94 um, because
-the slot memory must stand upright and is taller than a core sized for 52% (derived below).
+The data flow runs from the north edge down to the banks and the token tables, and back up through the slot memory
+to the north edge. The outline is a 1.6:1 rectangle with a core of 260.98 x 163.08 um, sized for 52% (derived below).
 
 ================ ======== ===================================================================================
 Band             Height   Contents
 ================ ======== ===================================================================================
-north            24 um    input registers and filter (lane group g above column g), crossbar register, output
-                          register and skid buffer next to the ``m_axis`` pins
-bank field       73 um    four columns of 62 um west of the slot memory, bank g at the top and bank g+4 at the
-                          bottom of column g, with the queues between them
-south            71 um    one token table at the west side of each column, pins facing east into it, with the
+north            35 um    the slot memory, turned, along the north edge and centred under the stream pins, its
+                          pins facing south to the streamer's memory logic in the 14 um channel below it;
+                          input registers, filter, output register and skid buffer beside it and below it
+bank field       86 um    four columns of 68.7 um, bank g at the top and bank g+4 at the bottom of column g,
+                          with the queues between them
+south            43 um    one token table at the west side of each column, pins facing east into it, with the
                           inversion logic beside and above them
-east column      168 um   the slot memory, upright along the east edge with its pins facing west, behind a
-                          14 um channel that holds the streamer's memory logic
 ================ ======== ===================================================================================
 
-The band heights are planning figures. In the bank field each bank's two macros face each other across about 14 um of
-sift logic, one of them mirrored because the pins are on the macro's west edge, and neighbouring columns meet at the
-macros' pinless backs across a 14 um channel. Channels between macros are either zero or at least 14 um wide,
+The band heights are those of the floorplan. In the bank field each bank's two macros face each other across about
+14 um of sift logic, one of them mirrored because the pins are on the macro's west edge, and neighbouring columns meet
+at the macros' pinless backs across a 14 um channel. Channels between macros are either zero or at least 14 um wide,
 because narrower rows get no taps, and placement keep-outs hold the channels' mouths open. The floorplan scripts find
 every macro and pin by query.
 
-Every macro stands upright (R0 or mirrored), with each signal pin's centre on an M4 track and on an M5 track across
-it, so that the router reaches it along M4 or by a via from M5. The SRAM views cover the whole macro with M1 to M4
-obstructions and put their pins on M4 at one edge. Turned by 90 degrees, that edge runs along M4, and the router can
-neither run a wire into a pin nor drop a via on it without touching the obstruction: a first routing run with the slot
-memory and the tables turned ended with 1,354 violations, almost all at those pins (run record "First pass to GDS",
-section "Upright macros"). Upright, the 2048x39 slot memory is 166.6 um tall, more than the 163.08 um of a 1.6:1 core
-at 52%. The core is therefore made as tall as the slot memory plus one row of cells above it, 167.94 um, and the row
-lets the M9 straps over the slot memory reach the core's rails, which they would otherwise never meet. At 1.6:1 this
-gives 45,126 um2 and a starting utilization of 49.3% in the floorplan (50.0% after global placement, floorplan check
-on 689b13e) instead of 52%. Both targets can't be met with an upright slot memory, and the pin edge needs the length,
-so the aspect ratio was kept and the utilization is an open item.
+The SRAM views cover the whole macro with M1 to M4 obstructions and put their pins, 24 nm squares, on M4 at the west
+edge. The heap macros and the token tables stand upright (R0 or mirrored), with each signal pin's centre on an M4 track
+and on an M5 track across it, so that the router runs into each pin along M4. The 2048x39 slot memory is 166.6 um
+long, more than the 163.08 um of the core, so it lies turned, and its pin edge then runs along M4. On that edge a wire
+or a via that lands on a pin touches the obstruction, and the deck wants any M4 that meets a pin from outside the
+macro to be at least 44 nm wide (M4.W.5). Each slot memory pin is therefore reached through an M4 stub, 46 nm across
+and 120 nm deep, 96 nm of it outside the macro, with a V4 via to M5 near its outer end. The router works on a routing
+view of the macro in which each pin is its stub and the M4 obstruction reaches 72 nm past the stubs, the spacing
+that its rules ask around wide metal. The final stage draws the stubs as special wiring of the pins' nets, and the
+layout, the GDS and sign-off keep the kit's own view of the macro. The floorplan places the macro so that both ends
+of every stub lie on the deck's 24 nm grid and an M4 track crosses each stub 24 nm clear of the macro. The three
+attempts that led here are in the run record "Outline at 52%". Each stub covers 11 nm of the macro's edge beside its
+pin, where the abstract view can't tell whether a real macro keeps its own M4 clear.
 
 The north edge carries both streams in the neighbour's expert order, west to east:
 
@@ -297,10 +297,11 @@ the reset synchronizers behind them. The pin order is a file that the floorplan 
 Power grid
 ----------
 
-Signal wires run on M2 to M7, reaching the cells' M1 pins by vias, and power on M8 (horizontal) and M9 (vertical), and the block's supply pins are the M9
-straps. The M1 and M2 followpins reach M9 through via stacks where the straps cross them, and thin M8 straps between
-the rails join the M9 straps to each other. The macros' M4 supply stripes run east-west and reach every M9 strap that
-crosses them through via stacks. Static IR drop must stay within 2% on each rail with the workload's activity and the
+Signal wires run on M2 to M7, reaching the cells' M1 pins by vias, and power on M8 (horizontal) and M9 (vertical),
+and the block's supply pins are the M9 straps. The M1 and M2 followpins reach M9 through via stacks where the straps
+cross them, and thin M8 straps between the rails join the M9 straps to each other. The upright macros' M4 supply
+stripes run east-west and reach every M9 strap that crosses them through via stacks. The turned slot memory's stripes
+run north-south, beside the M9 straps, so 1.6 um M8 straps at 5.4 um pitch cross it and join its stripes to M9. Static IR drop must stay within 2% on each rail with the workload's activity and the
 stated macro powers (1.0 mW per 128x64, 1.5 mW per 256x64, 2.5 mW for the 2048x39).
 
 Sizes and margins
@@ -339,8 +340,9 @@ the cells are about 8,000 um2. The core is then (8,000 + 11,970) / 0.52 = 38,400
 This is the plan's estimate. The floorplan step computes the outline from the synthesized cell area with the same
 formula, counting every flop at its scan twin's size. The trial netlist (run table, run on cf555e1) synthesizes to
 56,695 cells and 8,950 um2, and the floorplan sizes the core at 260.98 x 163.08 um (42,561 um2) for 51.9%, which
-reads 53.2% after detailed placement. With the slot memory upright the core grows to 268.70 x 167.94 um (45,126 um2),
-see Floorplan. The outline is fixed at RTL freeze.
+reads 53.2% after detailed placement. The frozen design keeps that core, with the slot memory turned (see
+Floorplan): the die is 263.14 x 165.24 um (43,482 um2), and the floorplan check measures 52.3% at the start, counting
+the taps. From RTL freeze to the layout of 689b13e the slot memory stood upright, in a 268.70 x 167.94 um core at 49.3%.
 
 The first synthesis of the complete RTL gave 79,933 cells, 61,000 of them in the eight heap banks (7,622 each) and
 9,824 in the inversion engine. Fewer banks would not have helped: the same bank synthesized for six banks took
@@ -348,6 +350,38 @@ The first synthesis of the complete RTL gave 79,933 cells, 61,000 of them in the
 excess was taken out of the units instead. The bank queue now loads each row through its own clock gate, and the
 inversion engine keeps only the entries of the slices it is working on, which brought the banks to about 5,240 cells
 each and the inversion engine to about 5,700.
+
+Corrected planned size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate above was low by about a third. The size that the design has at ``NUM_BANKS`` = 8, the setting nearest
+the plan, is below, and it is the planned size from here on. Synthesized counts are from the synthesis report of the
+frozen RTL, final counts from the final netlist of the signed-off layout (689b13e, run record "Full sign-off run").
+Final cells of a unit are those that keep a synthesized name, so resizing and restructuring move a few cells between
+a unit and the repair row. The repair, clock tree and hold buffers are counted apart, and tap and fill cells are left
+out.
+
+=============================================== =========== ========== ================
+Unit                                            Synthesized Final      Final area (um2)
+=============================================== =========== ========== ================
+8 heap banks                                    41,896      40,966     7,406.0
+inversion                                       5,699       5,677      1,050.5
+ingress and filter                              2,687       2,678      595.8
+crossbar                                        2,250       2,248      513.6
+streamer                                        2,163       2,118      379.2
+register file                                   728         692        119.9
+register port                                   185         185        40.1
+reset synchronizers                             6           8          1.6
+top (scan-out gating, port logic)               1,068       1,056      51.5
+repair buffers and resized cells                            5,404      443.8
+clock tree and SRAM clock buffers                           900        135.8
+hold buffers                                                5,376      434.2
+total                                           56,682      67,308     11,172.0
+=============================================== =========== ========== ================
+
+The cell count the specification plans is about 50,000 placed cells. The synthesized netlist is 13% above that and the
+placed one 35% above. Most of the excess lies in the heap banks and in the repair and hold buffers. The sign-off size check's own setting is twice the plan, because synthesis
+settings alone move the count by half, so this design passes it, and the README keeps the count against the plan.
 
 Queue depth and headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~
