@@ -86,10 +86,10 @@ second reading of the plan. Runs named ``test=...`` are testbench runs.
      - The slot memory lies turned, so its M4 supply stripes run parallel to the vertical M9 straps. No via joins
        them, and the grid check fails the macro's supply pins.
      - minor
-     - First M8 straps across the macro's 20.33 um height. Once routing showed that a turned macro's pins can't be
-       reached, every macro stands upright (plan, section "Floorplan"): the slot memory's M4 stripes then run
-       east-west under the M9 straps and join them by via stacks, and one row of cells above the macro joins those
-       straps to the core's rails.
+     - M8 straps, 1.6 um wide at 5.4 um pitch, cross the turned macro and join its stripes to the M9 straps (plan,
+       section "Power grid"). From the first routing run to the layout of 689b13e the slot memory stood upright, with
+       its stripes under the M9 straps. It lies turned again since its pins are reached through M4 stubs (run record
+       "Outline at 52%").
      - Sign-off's grid and IR checks on the routed layout (run record "Full sign-off run").
    * - S1
      - C = 63. Expert 0 holds 62 entries whose lowest is 5.0. Token 62 scores 1.0 and is appended, so the heap

@@ -40,15 +40,34 @@ Attempts
    24 nm clear of the macro. The router works on a routing view of the macro in which each pin is its stub, built at
    make time from the kit's view by ``scripts/extend_pins.tcl``. The final stage then draws each stub as special
    wiring of the pin's net, and the layout and the GDS keep the kit's own view of the macro. Detailed routing ended
-   with 0 violations. The first sign-off run on this layout found the clock pin open, because the stubs were drawn
-   only at pins of type signal, and the clock pin's net was typed clock::
+   with 0 violations. Three sign-off runs on this layout line each found one more fault, mended before the next:
 
-       FAIL  lvs          6 of 7 items passed, 410 s
-               fail opens: 1 of 69168 nets open: macro_clock_126134 (u_streamer.u_slots.u_macro/clk on M4 at 50.220
-               143.676 um does not reach macro_clock_buffer_126134/Y)
+   * On a8af8d7 the clock pin was open, because the stubs were drawn only at pins of type signal, and the clock
+     pin's net is typed clock. Its via also broke the M4 minimum area without the stub. Stubs are now drawn at
+     every connected pin (9dfeff3)::
 
-   Stubs are now drawn at every connected pin. Attempt 3 meets the outline and is the design from here on (run
-   record "Full sign-off run").
+         FAIL  lvs          6 of 7 items passed, 410 s
+                 fail opens: 1 of 69168 nets open: macro_clock_126134 (u_streamer.u_slots.u_macro/clk on M4 at 50.220
+                 143.676 um does not reach macro_clock_buffer_126134/Y)
+
+   * The same run's routing check found 11 M4 wires 24 nm below a stub. A stub is wide metal in the router's rules
+     (over 25 nm), which ask 72 nm to other M4, but the router had taken it for a narrow pin::
+
+         fail rules/Metal_Spacing/M4: 11 in .../routing/violations.txt: _0275_ and u_streamer.u_slots._031_ at
+         63.603 143.544 um, _0276_ and net3883 at 51.996 143.520 um, _0276_ and net5184 at 53.772 143.520 um and 8 more
+
+     The routing view then carried the macro's M4 obstruction 72 nm past the stubs along the whole edge (9d2b576).
+     LVS, routing and parasitics passed on that layout, but IR drop did not::
+
+         FAIL  ir           1 of 2 items passed, 2156 s
+                 fail drop/VSS: 2.6323 % (at most 2), 18.4 mV at _4261_ (120.285, 143.1)
+
+     The band covered the supply rail of the row beside the macro, 24 nm below its edge, so the grid put no via
+     stack on that rail under the macro's 166.6 um, and the row was fed from its ends. The run before the band had
+     0.71%. Each stub now has a keep-out of its own, 72 nm past it on three sides, and the gaps between stubs stay
+     open for the grid.
+
+   Attempt 3 meets the outline and is the design from here on (run record "Full sign-off run").
 
 =============================== =========== ================ ========== ============== =====================
 Attempt                         Die (um2)   Start util.      Overflow   Router DRC     Setup WNS
