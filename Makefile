@@ -204,17 +204,48 @@ $(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py $(LIB)/approved_cells.tx
 	$(STAMP); }
 
 # Hand-off views: GDS, netlist, abstract LEF, Liberty timing models and SPEF at each corner, and the constraints.
-# Each corner's model is written in a session of its own, so that no other corner's delays leak into it.
+# Each model is written in a session of its own, so that no other corner's delays leak into it: func at every
+# corner, and shift at SS.
 VIEW_CORNERS = SS TT FF
+VIEW_SHIFT_CORNERS = SS
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) $(OUT)/final.gds
+views: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
 
 $(OUT)/views/$(DESIGN)_%.lib: $(OUT)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	@mkdir -p $(OUT)/views
 	$(UNCHANGED) || { \
-	VIEW_CORNER=$* $(PNR_RUN) -log $(OUT)/views/$*.log flow/views.tcl && \
+	VIEW_CORNER=$* SIGNOFF_MODE=func $(PNR_RUN) -log $(OUT)/views/$*.log flow/views.tcl && \
 	$(STAMP); }
+
+$(OUT)/views/$(DESIGN)_shift_%.lib: $(OUT)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+	@mkdir -p $(OUT)/views
+	$(UNCHANGED) || { \
+	VIEW_CORNER=$* SIGNOFF_MODE=shift $(PNR_RUN) -log $(OUT)/views/shift_$*.log flow/views.tcl && \
+	$(STAMP); }
+
+# Read-back of the views: the LEF alone against the die and the ports, then for each model the final netlist with
+# the corner's SPEF and the mode's SDC, and the model in a small top against that netlist's port paths. Every
+# session runs, and the target fails if any of them failed.
+VIEW_CHECKS = $(foreach corner,$(VIEW_CORNERS),func:$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift:$(corner))
+
+.PHONY: views-check
+views-check: views flow/views_check.tcl
+	@mkdir -p $(OUT)/views_check
+	status=0; \
+	VIEW_CHECK=lef $(PNR_RUN) -log $(OUT)/views_check/lef.log flow/views_check.tcl || status=1; \
+	for view in $(VIEW_CHECKS); do \
+		mode=$${view%:*}; corner=$${view#*:}; \
+		rm -f $(OUT)/views_check/$${mode}_$$corner.block; \
+		VIEW_CHECK=block SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
+			$(PNR_RUN) -log $(OUT)/views_check/block_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
+		VIEW_CHECK=model SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
+			$(PNR_RUN) -log $(OUT)/views_check/model_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
+	done; \
+	grep -h '^\(PASS\|FAIL\)' $(OUT)/views_check/lef.log $(OUT)/views_check/block_*.log $(OUT)/views_check/model_*.log; \
+	exit $$status
 
 # Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
 picture: $(OUT)/layout.png
