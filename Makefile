@@ -79,10 +79,9 @@ $(LIB)/fakeram%.lef:
 # Routing view of the turned slot memory, its pins drawn as the stubs that the final stage adds
 STUB_OUT = 0.096
 STUB_ACROSS = 0.046
-STUB_KEEPOUT = 0.072
 
 $(LIB)/fakeram7_2048x39_routing.lef: $(LIB)/fakeram7_2048x39.lef scripts/extend_pins.tcl
-	tclsh scripts/extend_pins.tcl $< $@ $(STUB_OUT) $(STUB_ACROSS) $(STUB_KEEPOUT)
+	tclsh scripts/extend_pins.tcl $< $@ $(STUB_OUT) $(STUB_ACROSS)
 
 $(LIB)/approved_cells.txt: $(LIB_VIEWS)
 	$(UNCHANGED) || { \

@@ -57,6 +57,14 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Stubs: $stub_count drawn at the pins of $stubbed_macro"
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M4"} {
+        odb::dbObstruction_destroy $obstruction
+        incr keepouts
+    }
+}
+puts "Stubs: $keepouts keep-outs taken out"
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

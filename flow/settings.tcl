@@ -137,6 +137,9 @@ set hold_margin 5
 
 # Routing
 set routing_adjustment 0.25
+# A stub is wide M4 (over 25 nm), which the router's rules keep 72 nm from other M4
+set stub_keepout 0.072
+set stub_spacing 0.024
 # Each threshold flavour has its own implant, so each gets fillers of its own flavour
 set filler_cells {}
 foreach flavour {L R SL} {

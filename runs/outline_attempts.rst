@@ -62,10 +62,14 @@ Attempts
          FAIL  ir           1 of 2 items passed, 2156 s
                  fail drop/VSS: 2.6323 % (at most 2), 18.4 mV at _4261_ (120.285, 143.1)
 
-     The band covered the supply rail of the row beside the macro, 24 nm below its edge, so the grid put no via
-     stack on that rail under the macro's 166.6 um, and the row was fed from its ends. The run before the band had
-     0.71%. Each stub now has a keep-out of its own, 72 nm past it on three sides, and the gaps between stubs stay
-     open for the grid.
+     Keep-outs of their own around each stub, in place of the band, gave the same miss (003e282, VSS 2.61% at
+     (122.661, 143.1)). The cause was not the keep-outs' metal but the macro's outline as the supply grid sees it:
+     any obstruction in the routing view outside the macro widens it, and the grid keeps its via stacks 0.54 um
+     from that outline. The rail at 143.10 um, the top of the last row of cells below the macro, then had no via
+     stack under the macro's 166.6 um (65 before), and that row was fed from its ends. The run before the band had
+     0.71%. The routing view is back to the stubs alone, and the keep-outs are M4 obstructions of the design, laid
+     around each stub after the grid is built, 24 nm to 72 nm from it, and taken out again in the final stage once
+     the ECO has rerouted.
 
    Attempt 3 meets the outline and is the design from here on (run record "Full sign-off run").
 

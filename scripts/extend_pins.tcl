@@ -3,13 +3,8 @@
 # which 96 nm lie outside the macro. The depth is an odd multiple of the 24 nm minimum, as the deck asks, and leaves
 # an M4 track for a via 24 nm clear of the macro. The router then reaches each pin by a via beside the macro instead of inside
 # its obstruction.
-#
-# A stub is wide metal for the router's rules (over 25 nm), which asks 72 nm to any other M4. The router treats the
-# pin as narrow, so each stub gets an M4 obstruction that reaches that spacing past it, and the router's own via
-# inside the stub is the only M4 it draws there. The keep-outs stay clear of the gaps between stubs, where the supply
-# grid's via stacks reach the rail beside the macro.
 
-lassign $argv source target stub_out stub_across keepout
+lassign $argv source target stub_out stub_across
 
 set channel [open $source r]
 set lines [split [read $channel] \n]
@@ -18,13 +13,8 @@ close $channel
 set output {}
 set pin ""
 set signal 0
-set centres {}
-set obstruction 0
 foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set signal 0
-        set obstruction 1
-    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
         set signal 0
     } elseif {[regexp {^\s*USE\s+SIGNAL} $line]} {
         set signal 1
@@ -33,25 +23,10 @@ foreach line $lines {
             error "$pin: pin at x = $x1, not on the macro's west edge"
         }
         set centre [expr {($y1 + $y2) / 2.0}]
-        lappend centres $centre
         set line [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent [expr {-$stub_out}] [expr {$centre - $stub_across / 2.0}] \
             $x2 [expr {$centre + $stub_across / 2.0}]]
     }
     lappend output $line
-
-    # Stub keep-outs, right after the macro's own M4 obstruction
-    if {[regexp {^(\s*)LAYER\s+M4\s*;} $line -> indent] && $obstruction && [llength $centres] > 0} {
-        foreach centre $centres {
-            lappend output [format "%s  RECT %.3f %.3f 0 %.3f ;" $indent [expr {-$stub_out - $keepout}] \
-                [expr {$centre - $stub_across / 2.0 - $keepout}] [expr {$centre + $stub_across / 2.0 + $keepout}]]
-        }
-        set centres {}
-        set keepouts_written 1
-    }
-}
-
-if {![info exists keepouts_written]} {
-    error "$source: no M4 obstruction found to add the stub keep-outs to"
 }
 
 set channel [open $target w]
