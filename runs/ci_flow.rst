@@ -8,16 +8,29 @@ Verilator are there, and calls ``make ci``. That runs, on eight threads:
 * ``make ci-flow``: the restricted views, synthesis, the floorplan with the power grid and scan swap, stitching,
   global placement, the approved-list check of every netlist and layout, the constraint check of both modes,
   equivalence of the global placement netlist with the RTL, the early sign-off run on its DEF and the floorplan
-  check, with the failing cases of the approved-list, constraint, supply and floorplan checks; then the rest of the
-  layout to GDS (detailed placement, clock tree, global and detailed routing, the timing ECO and the GDS merge) and
-  the project's own checks on the final netlist and database (approved list, floorplan, SLVT share, hold-buffer
-  area, clock tree, scan shift and four-state reset), each with its failing case.
+  check, with the failing cases of the approved-list, constraint, supply and floorplan checks.
 
-The full sign-off run (``make signoff``) is not part of CI: it takes about 50 minutes and is run on the layout that
-the README's figures come from.
+That is the list the specification gives for CI. Up to 689b13e CI also took the layout to GDS and ran the own checks
+on the final netlist and database with their failing cases, which took it to about 26 minutes against the aim of 20.
+Those now run with every ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input
+on every full run, though no longer on every landing.
 
-Clean clones on 5d1e4ea and 689b13e
-------------------------------------
+Clean clones on bdd5ba6 and 51b64a9
+-----------------------------------
+
+From a fresh clone of the main branch, with an empty home folder and an empty environment apart from ``PATH``::
+
+    git clone /work/main /var/cache/rosetown/ciclone
+    cd /var/cache/rosetown/ciclone
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 995 s (16.6 minutes) on bdd5ba6, with a full sign-off run sharing the machine for all of that time.
+The slot memory's routing view changed after bdd5ba6, which changes the floorplan and global placement that CI
+builds, and on 51b64a9, the commit of the signed-off layout, CI passed in 1,008 s (16.8 minutes), with two DRC draws
+and the hand-off views sharing the machine. Per-step times were not taken.
+
+Clean clones on 5d1e4ea and 689b13e, layout to GDS
+---------------------------------------------------
 
 Each run was made from a fresh clone of the main branch, with an empty home folder::
 

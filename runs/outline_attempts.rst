@@ -33,7 +33,7 @@ Attempts
    edge. The pin access itself is the miss, not congestion.
 
 3. As attempt 2, with each pin reached by an M4 stub drawn outside the macro and a via up to M5 at the stub's end
-   (a8af8d7, with 9dfeff3 adding the clock pin's stub). The stub is 46 nm across, which is the M4 width of the V4
+   (a8af8d7 first, 51b64a9 as signed off). The stub is 46 nm across, which is the M4 width of the V4
    via (11 nm of enclosure on each side, V4.M4.EN.1) and above the 44 nm of M4.W.5. It is 120 nm deep, 96 nm of it
    outside the macro. The depth is an odd multiple of 24 nm (M4.W.3) and below 480 nm (M4.W.2), and the floorplan
    puts the macro so that both ends of every stub lie on the 24 nm grid (M4.AUX.1) and an M4 track crosses the stub
@@ -79,7 +79,7 @@ Attempt                         Die (um2)   Start util.      Overflow   Router D
 1, five macros turned, e6d7972  42,561 core 51.9% (plan)     none       1,354          not timed
 upright (held to 689b13e)       46,074      49.3%            none       0              +66.5 ps (sign-off)
 2, slot memory turned, 27b2dbd  43,482      52.3%            none       182            +28.0 ps (global route)
-3, with M4 stubs, a8af8d7       43,482      52.3%            none       0              see "Full sign-off run"
+3, with M4 stubs, 51b64a9       43,482      52.3%            none       0              +52.8 ps (sign-off)
 =============================== =========== ================ ========== ============== =====================
 
 The starting utilization is the floorplan check's figure on the floorplan's DEF (cells and taps with the scan flops

@@ -26,13 +26,26 @@ zero scan budget,         sign-off  +47.1 ps         0                +6.6 ps   
 702e64d                                                               (worst)
 scan false path,          sign-off  +66.5 ps         0                +9.4 / +9.4 ps none     0       45,126 (8,949)
 ee4bba4 and 689b13e
+slot memory turned north,  routing   +28.0 ps         not read         +6.1 ps        none     182     42,561 (8,949)
+router's own access,                (global route)                    (global route)          router
+27b2dbd
+M4 stubs, a8af8d7         sign-off  +55.0 ps         0                +8.7 ps        none     0       42,561 (8,949)
+                                                                      (worst)
+stub band, 9d2b576        sign-off  met (run         not read         met            none     0       42,561 (8,949)
+                          stopped)  stopped)
+stub keep-outs in the     sign-off  met (run         not read         met            none     0       42,561 (8,949)
+view, 003e282             stopped)  stopped)
+keep-outs in the layout,  sign-off  +52.8 ps         0                +8.7 / +8.7 ps none     0       42,561 (8,949)
+51b64a9
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
 has over 5 ns of slack in every run. The e7d5eb6 run misses setup only on the seven paths from ``scan_in`` into each
-``clk_core`` chain's first SI pin in functional mode (run record "Full sign-off run"). The last row's layout, built
-from ee4bba4 and again from 689b13e with the same final DEF, is the one that the README's figures come from. The turned-macro run stopped at
-detailed routing, whose violations are the router's, and its timing was not read. The first run used the RTL of the
+``clk_core`` chain's first SI pin in functional mode (run record "Full sign-off run"). The rows from 27b2dbd on are the three outline attempts and the runs of the
+third (run record "Outline at 52%"). The a8af8d7 run failed on an open clock pin and 11 M4 spacings at the stubs,
+and the runs of 9d2b576 and 003e282 were stopped once their IR drop had failed (2.63% and 2.61% on VSS), with every
+timing check passed. The last row's layout is the one that the README's figures come from. The turned-macro runs
+of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
 Records
@@ -48,3 +61,7 @@ Records
 * "Full sign-off run": the sign-off run of the layout that the README's figures come from.
 * "Own layout checks": SLVT share, hold-buffer area, and clock latency and skew.
 * "Gate-level scan shift and reset simulations": every chain of the final netlist, and the four-state reset run.
+* "Outline at 52%": the three attempts at the 52% outline, the stubs at the turned slot memory's pins, and the
+  sign-off runs that shaped them.
+* "Mutant search": the search for tests against the five surviving mutants.
+* "Hand-off views": the views, their read-back, and the models' fix.

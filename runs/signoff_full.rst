@@ -5,8 +5,137 @@ Full sign-off run
 check in both modes at SS, TT and FF, and then the project's own checks on the final netlist and database. Each sign-off
 run below was made with ``-j 8 --record`` on a layout built on eight threads. The machine's sign-off is version 1.6d.
 
-Runs before the final one
--------------------------
+Final run: layout of 51b64a9
+----------------------------
+
+The layout with the slot memory turned along the north edge and M4 stubs at its pins (run record "Outline at
+52%"), built on eight threads from 51b64a9 (final DEF sha256 693b380577d5...), ran ``make signoff
+SIGNOFF_ARGS=--record`` with eight jobs. The sign-off command took 41 minutes, with one extra DRC draw sharing the machine. The verdict is
+SIGNOFF OPEN: 27 checks pass, six have nothing to judge, and the mutant score is open. Notes are left out below
+but for the DRC, LVS and RTL ones::
+
+    signoff 1.6d: rosetown_ecr (block, asap7)
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 117 s
+    PASS  crossings    8 of 8 items passed, 233 s
+    PASS  equiv        6 of 6 items passed, 456 s
+    PASS  lvs          7 of 7 items passed, 532 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device w...
+    PASS  electrical   13 of 13 items passed, 648 s
+    PASS  parasitics   3 of 3 items passed, 649 s
+    PASS  slack        42 of 42 items passed, 656 s
+    PASS  corners      17 of 17 items passed, 660 s
+    PASS  bench        16 of 16 items passed, 730 s
+    PASS  coverage     3 of 3 items passed, 761 s
+    PASS  macros       15 of 15 items passed, 777 s
+    PASS  power        4 of 4 items passed, 1500 s
+    PASS  rtl          7 of 7 items passed, 1536 s
+            note: not a full proof: 53 of 49370 compare points rest on 20000 random cycles (u_inversion.g_out[0]....
+    PASS  routing      6 of 6 items passed, 1588 s
+    PASS  exceptions   3 of 3 items passed, 1776 s
+    PASS  constrained  19 of 19 items passed, 1777 s
+    PASS  clocks       16 of 16 items passed, 1777 s
+    PASS  sdc          21 of 21 items passed, 1778 s
+    PASS  gatesim      24 of 24 items passed, 1958 s
+    PASS  ir           2 of 2 items passed, 2038 s
+    PASS  drc          3 of 3 items passed, 2204 s
+            note: the deck ran on 92 of the die's 459 windows; --seed draws others
+            note: 73753 markers lie in 19 rules that stock blocks break too, and are not judged
+    OPEN  mutants      1 of 2 items passed, 2424 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see /var/cache/roseto...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rosetown_ecr (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuil...
+    
+
+``runs/signoff.csv`` is generated: the sign-off command wrote it in this run, so the record check compared nothing.
+
+================================ ==============================================================================
+Figure                           Value
+================================ ==============================================================================
+outline                          die 263.142 x 165.240 um (43,482 um2, goal at most 43,800), core 260.982 x
+                                 163.080 um (42,561 um2)
+setup WNS, func                  +52.8 ps (SS), +267.9 ps (TT), +343.0 ps (FF); worst path
+                                 ``g_bank[4].u_bank.u_queue.read_row[1]`` to ``g_bank[4].u_bank.u_even.u_macro/addr_in[4]``
+setup WNS, shift                 +5,393.8 ps (SS), +5,572.0 ps (TT), +5,673.5 ps (FF)
+hold WNS, both modes             +29.3 ps (SS), +14.5 ps (TT), +8.7 ps (FF), ``reg_wdata[25]`` to
+                                 ``u_reg_port.xfer_wdata[25]`` at FF; every TNS is 0
+clocks                           clk_core latency 298.1 ps at SS (sign-off's figure), skew 58.8 ps; port registers
+                                 within 19.9 ps of the mean (limit 58.8 ps); clock slew 30.8 ps
+wire                             562,638 um on M2 to M7, 779,678 vias, 0 router violations, 0 opens, 0 shorts
+DRC                              0 judged markers in 92 of 459 windows; 73,753 markers in the 19 rules that stock
+                                 blocks break too, not judged
+IR drop                          0.72% on VSS (5.03 mV), 0.64% on VDD (4.46 mV), limit 2%
+power (TT, workload)             78.52 mW, of which 62.60 mW in the macros (38.11 mW of their Liberty power and
+                                 24.5 mW of the stated macro powers, added to each), leakage 2.75 mW, clock 5.00 mW
+cells                            56,682 synthesized, 67,217 placed, 11,156.7 um2 of logic cells
+coverage and mutants             99.81% of lines, 99.26% of branches; mutants 83.3% (25 of 30, bar 85%), control
+                                 75% (15 of 20, bar 70%)
+batch_cycles                     9,222 (limit 10,000), bench ``test=workload``
+================================ ==============================================================================
+
+The IR drop was computed with the macros' Liberty power plus the stated figure, the larger of the two readings of
+the macro power.
+
+The own checks that ran after it in the same make call all passed, and each failing case failed as it should:
+
+================================ ==============================================================================
+Own check                        Result on the final layout
+================================ ==============================================================================
+approved list                    final DEF and netlist, every instance listed
+floorplan                        core ratio 1.600, starting utilization 52.3% in the floorplan (54.8% final),
+                                 macros fixed with pins on tracks, slot memory along the north edge with its pins
+                                 south, 390 north and 97 west pins in order, 8 chains, layers
+SLVT share                       2.4% (1,582 of 67,217), limit 32%
+hold buffers                     3.42% of logic cell area (4,737 buffers, 381.3 of 11,156.7 um2), limit 10%
+clock tree                       clk_core mean late latency 321.7 ps at SS, skew 62.3 ps (SS), 43.2 ps (FF);
+                                 clk_reg 75.4 ps, skew 1.6 ps; 542 and 77 port registers within their limits;
+                                 21 of 21 macro clock pins no later than their branch's mean, least margin 5.0 ps
+scan shift                       all 8 chains return the pattern after 2,254 to 2,260 cycles (80 on clk_reg)
+four-state reset                 no unknown control output after reset
+================================ ==============================================================================
+
+SRAM clocks
+~~~~~~~~~~~
+
+The plan asked for the SRAM clock pins about 50 ps ahead of the registers that drive them, so that their input
+hold would be met by the clock and not by hold buffers. The tree stage hangs each macro on its clock gate's output,
+that output's first buffers or a tree net within reach, whichever clocks it no later than its branch's mean with the
+best of setup and hold. The gate's output is the earliest point of a gated branch, so an earlier clock would need a
+second clock gate, which the synthesized netlist does not have. In the final layout, 55 of the 4,737 hold buffers
+lie in chains that end at a macro input, 52 of them at the bank macros and 3 at the token tables. At the tree stage
+the bank macros' pins had the design's smallest setup slack (-10.9 ps to +36.7 ps before repair), and the worst
+path of the final layout still ends at a bank macro's address pin, so a bank clock 50 ps earlier would cost that much
+setup on the paths into the macros. The hold buffers at the macro inputs are therefore kept.
+
+DRC draws
+~~~~~~~~~
+
+Each draw ran ``signoff run signoff/rosetown_ecr.toml --only drc --seed N`` with its own ``--out`` on the final GDS:
+
+========== ============================ =====================================
+Draw       Windows                      Result
+========== ============================ =====================================
+default    92 of 459 (full run)         0 judged markers, 73,753 stock
+seed 2     92 of 459                    0 judged markers, 73,144 stock
+seed 3     92 of 459                    0 judged markers, 73,785 stock
+========== ============================ =====================================
+
+The reports do not say which windows a draw took, so the draws may overlap and their share of the die is not known.
+Four draws on the interim layout of 9d2b576 (seeds 2 to 5) and two on that of 003e282 (seeds 2 and 3) also gave 0
+judged markers.
+
+Runs of the upright layout before 689b13e
+-----------------------------------------
 
 Layout of 5f2d298 (final DEF sha256 57dc0817e185...), SIGNOFF FAIL with 25 checks passed::
 
@@ -63,8 +192,8 @@ register's next state in the final netlist equal to the synthesized netlist's wi
 0, and the synthesized netlist has no scan. An early run on a scratch copy passed sdc, constrained and exceptions
 with this, while the false path without the zero delay failed constrained (8 inputs with no input delay).
 
-Final run: layout of 689b13e
-----------------------------
+Run of the upright layout, 689b13e
+----------------------------------
 
 The run was started on ee4bba4. While it ran, 689b13e added to the functional branch of the scan constraints a
 Tcl list that the flow's constraint check reads (``false_path_inputs``), which changes no timing. The layout rebuilt
