@@ -8,27 +8,37 @@ behaviour are specified in the Rosetown-ECR interface, and the block's own desig
 notes give what the chip needs around the block.
 
 Unless a figure names another run, the layout figures below come from the full sign-off run of the layout of
-689b13e (run record "Full sign-off run"), and the views' figures from the views of that layout (run record
+51b64a9 (run record "Full sign-off run"), and the views' figures from the views of that layout (run record
 "Hand-off views").
 
 Outline and pins
 ----------------
 
 ================== ====================================================================================
-Item               Layout of 689b13e
+Item               Layout of 51b64a9
 ================== ====================================================================================
-die                270.864 x 170.100 um (46,074 um2), the north edge the long one
-core               268.704 x 167.940 um (45,126 um2), starting utilization 49.3% against the planned 52%
+die                263.142 x 165.240 um (43,482 um2), the north edge the long one
+core               260.982 x 163.080 um (42,561 um2), starting utilization 52.3% in the floorplan
 macros             eight heap banks in four columns of two, four token tables along the south edge, the
-                   2048x39 slot memory upright along the east edge
+                   2048x39 slot memory turned along the north edge under the stream pins, its pins facing
+                   south
 signal pins        390 on the north edge on M5, 97 on the west edge on M4, none on the south and east
                    edges
-routing            signal wires on M2 to M7, supply straps on M8 and M9
+routing            signal wires on M2 to M7, supply straps on M8 and M9, an M4 stub at each slot memory pin
 ================== ====================================================================================
 
-The outline will change. The design now holds a 1.6:1 outline at 52% with a die of 263.14 x 165.24 um
-(43,482 um2), in which the slot memory lies turned along the north edge (run record "Outline at 52%"). Its figures
-will replace those of this section once its full sign-off run is recorded. The pin order is the same in both.
+The starting utilization is the floorplan check's figure on the floorplan's DEF, from the own checks that ran in the
+same ``make signoff`` call as the full sign-off run. The finished layout fills 54.8% of the core.
+
+The slot memory is 166.6 um long, more than the core is tall, so it lies turned along the north edge from x = 48.32
+to 214.92 um, with its south edge at y = 143.664 um and its 92 pins facing south to the streamer. Its pins then run
+along M4, where the SRAM view's obstruction would touch any wire or via landing on them. The final stage therefore
+draws an M4 stub at each pin as special wiring of the pin's net, 46 nm across and 120 nm deep, 96 nm of it outside
+the macro, with a V4 via to M5 near its outer end. During routing, M4 obstructions around each stub keep other wires
+the wide-metal spacing from it, and the final stage takes them out again, so neither the final database nor the
+views carry them. In the layout of 51b64a9 the final stage drew 92 stubs and took out 276 keep-outs. The floorplan is
+described in the Rosetown-ECR plan, section "Floorplan", and the attempts that led to the stubs in the run record
+"Outline at 52%".
 
 The pin order is ``flow/pin_order.txt``, which the floorplan reads. The north edge carries both streams in the
 neighbour's expert order, from west to east:
@@ -50,17 +60,17 @@ Clocks
 ============ ========== ========== ========== =============================== ==========================
 Clock        Pin        ``func``   ``shift``  Uncertainty in the block's SDC  Mean arrival at registers
 ============ ========== ========== ========== =============================== ==========================
-``clk_core`` clk_core   850 MHz    100 MHz    35 ps setup, 8 ps hold          258.8 ps SS, 194.5 TT,
-                                                                              159.0 FF
-``clk_reg``  clk_reg    200 MHz    100 MHz    150 ps setup, 8 ps hold         98.3 ps SS, 73.7 TT,
-                                                                              60.3 FF
+``clk_core`` clk_core   850 MHz    100 MHz    35 ps setup, 8 ps hold          298.1 ps SS, 224.6 TT,
+                                                                              183.7 FF
+``clk_reg``  clk_reg    200 MHz    100 MHz    150 ps setup, 8 ps hold         69.2 ps SS, 50.0 TT,
+                                                                              39.8 FF
 ============ ========== ========== ========== =============================== ==========================
 
 The two clocks are asynchronous, and the block needs no phase relation between them. Every crossing inside is
 synchronized and bounded by the block's own constraints. In scan shift both pins carry the 100 MHz shift clock. The
-block has no clock outputs. The mean arrival is sign-off's figure over the registers of each tree. The port
-registers of ``clk_core`` lie within 19.7 ps of it, and the block's ``clk_core`` skew is 53.2 ps at SS over all
-15,811 registers (run record "Own layout checks").
+block has no clock outputs. The mean arrival is sign-off's figure over the registers of each tree, and the port
+registers of ``clk_core`` lie within 19.9 ps of it at SS. The block's ``clk_core`` skew is 62.3 ps at SS over all
+15,811 registers in the own checks of the same ``make signoff`` call (run record "Full sign-off run").
 
 Resets
 ------
@@ -92,7 +102,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin. At SS, for example,
 a stream input must reach its pin within 530 ps of the ``clk_core`` edge at the block's registers, which is
-258.8 + 530 = 788.8 ps after the edge at the block's clock pin. The chip's tree must deliver ``clk_core`` to the
+298.1 + 530 = 828.1 ps after the edge at the block's clock pin. The chip's tree must deliver ``clk_core`` to the
 neighbour and the block with a skew that these budgets can take.
 
 ===================================================== ======================= ===========================
@@ -129,13 +139,14 @@ enables the ``scan_out`` pins. Both must be tied or driven to 0 in functional op
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on its domain's clock pin. Each chain's last flop reaches its pin
 through an AND gate with ``scan_mode``, so the outputs are 0 in functional mode. The four flops of the two reset
 synchronizers are the only flops outside the chains. The lengths and parities are those of the final netlist of
-689b13e in the scan shift simulation of ``make signoff``, where every chain passed (run record "Full sign-off run"):
+51b64a9 in the scan shift simulation of the own checks in the same ``make signoff`` call, where every chain passed
+(run record "Full sign-off run"):
 
 ===== ============ ===== =================================
 Chain Clock        Flops Pattern at ``scan_out``
 ===== ============ ===== =================================
-0     ``clk_core`` 2,259 inverted
-1     ``clk_core`` 2,260 true
+0     ``clk_core`` 2,260 true
+1     ``clk_core`` 2,259 inverted
 2     ``clk_core`` 2,259 inverted
 3     ``clk_core`` 2,259 inverted
 4     ``clk_core`` 2,259 inverted
@@ -148,11 +159,12 @@ Supply and power
 ----------------
 
 The supply pins are the block's M9 straps, 1.6 um wide with VDD and VSS alternating, each net at a 10 um pitch: 26
-VDD and 27 VSS shapes in the abstract LEF. The chip grid connects to the block on M9. Inside, thin M8 straps join the
-M9 straps, the M1 and M2 rails reach M9 through via stacks, and the macros' M4 stripes reach every M9 strap that
-crosses them.
+VDD and 26 VSS shapes in the abstract LEF. The chip grid connects to the block on M9. Inside, thin M8 straps join the
+M9 straps, the M1 and M2 rails reach M9 through via stacks, and the upright macros' M4 stripes reach every M9 strap
+that crosses them. The turned slot memory's M4 stripes run north-south beside the M9 straps, so 1.6 um M8 straps
+at a 5.4 um pitch cross it and join its stripes to M9.
 
-Sign-off's power at TT on the workload run (``test=workload``, seed 1, ``func``) is 78.2 mW, of which 62.6 mW is in
+Sign-off's power at TT on the workload run (``test=workload``, seed 1, ``func``) is 78.5 mW, of which 62.6 mW is in
 the macros. The kit's SRAM views state a power of their own, and sign-off adds the stated estimates (1.0 mW per
 128x64, 1.5 mW per 256x64, 2.5 mW for the 2048x39, 24.5 mW in all) to each macro's Liberty power, so the 62.6 mW is
 the sum of both. The split comes from the per-instance table of that run's power check:
@@ -160,16 +172,18 @@ the sum of both. The split comes from the per-instance table of that run's power
 ==================================== ===== ============= ================= =================
 Macros                               Count Liberty power Stated estimates  Sign-off's figure
 ==================================== ===== ============= ================= =================
-``fakeram7_128x64`` (heap levels)    16    32.75 mW      16.0 mW           48.75 mW
+``fakeram7_128x64`` (heap levels)    16    32.74 mW      16.0 mW           48.74 mW
 ``fakeram_256x64`` (token table)     4     4.06 mW       6.0 mW            10.06 mW
 ``fakeram7_2048x39`` (slot memory)   1     1.30 mW       2.5 mW            3.80 mW
-all macros                           21    38.11 mW      24.5 mW           62.61 mW
+all macros                           21    38.10 mW      24.5 mW           62.60 mW
 ==================================== ===== ============= ================= =================
 
-The cells take the other 15.6 mW, 4.66 mW of it in the clock tree. The static IR drop was computed with the larger
-figure, each macro at its Liberty power plus its estimate, and with ideal supplies at the M9 pins. It is 0.74% on VSS
-(5.2 mV) and 0.69% on VDD (4.8 mV) against the block's own limit of 2% per rail. The chip grid's drop down to the M9
-straps comes on top.
+The cells take the other 15.9 mW, 5.00 mW of it in the clock tree. The static IR drop was computed with the larger
+figure, each macro at its Liberty power plus its estimate, and with ideal supplies at the M9 pins. It is 0.72% on VSS
+(5.0 mV) and 0.64% on VDD (4.5 mV) against the block's own limit of 2% per rail. The worst VSS drop lies among
+bank 2's registers and the worst VDD drop at a heap macro of bank 4, not in the row below the slot memory, which
+was the weak spot of earlier runs of the turned layout (run record "Outline at 52%"). The chip grid's drop down to
+the M9 straps comes on top.
 
 Views
 -----
@@ -197,14 +211,15 @@ SDC                   ``rosetown_ecr.sdc``,                        the constrain
 The models and the SDC views carry no input driving cell, so that the top's own drivers count. The committed
 constraints, which pick the mode from ``SIGNOFF_MODE``, name ``BUFx4_ASAP7_75t_R`` for the block's own sign-off. The functional model has no timing on the scan
 ports, so scan wiring at the top is timed with the shift model. The models give each check at the block's clock pin,
-with the tree inside the arc. For example, at zero slew the SS model asks for 183.07 ps of hold on
-``s_axis_tdata[245]`` and 179.47 ps of setup on ``m_axis_tready``, and the FF model for 122.12 ps of hold on
-``s_axis_tdata[198]``. The SS model's ``clk_core`` tree path is 185.9 to 272.6 ps. In the read-back these checks
-equalled the block's own paths on its netlist and SPEF to within 0.01 ps, and the pins of the LEF and of every model
-matched the netlist's 487 port bits (run record "Hand-off views").
+with the tree inside the arc. For example, at zero slew the SS model asks for 170.35 ps of setup on
+``m_axis_tready``, and the FF model for 137.24 ps of hold on ``s_axis_tdata[98]``. The SS model's ``clk_core``
+tree path is 224.6 to 336.6 ps. In the read-back the pins of the LEF and of every model matched the netlist's 487
+port bits, and the checks compared equalled the block's own paths on its netlist and SPEF to within 0.01 ps, except
+one. The SS model asks for 216.48 ps of hold on ``m_axis_tready``, where the block's worst path from that port needs
+207.84 ps, so a top timed with it pads that input by up to 8.64 ps more than it must (run record "Hand-off views").
 
-The views' timing rests on the router's extraction, which gives +54.3 ps of setup at SS where sign-off's own
-extraction gives +66.5 ps. Paths through the SRAMs rest on their typical-only timing views with a 10% derate, so
+The views' timing rests on the router's extraction, which gives +36.1 ps of setup at SS where sign-off's own
+extraction gives +52.8 ps. Paths through the SRAMs rest on their typical-only timing views with a 10% derate, so
 those arcs are estimates.
 
 Known behaviours
@@ -223,25 +238,25 @@ Known behaviours
 Open items
 ----------
 
-* The 52% outline is not yet signed off, and its views have not been built. This section's outline, pin layers,
-  supply shapes, IR and power figures follow the layout of 689b13e.
-* The 52% outline turns the slot memory, and each of its pins is reached by an M4 stub that enters the macro's
-  outline by 11 nm. The fakeram views can't show whether a real SRAM keeps that strip free of its own M4. A real
+* Each M4 stub at the turned slot memory covers 11 nm of the macro's edge on either side of its pin, inside the
+  macro's outline. The fakeram views can't show whether a real SRAM keeps that strip free of its own M4. A real
   SRAM for this block needs its pins on an edge that runs across M4, or a pin access keep-out of at least 11 nm, and
-  chip integration should confirm this before that outline is built with other views (run record "Outline at
+  chip integration should confirm this before the block is built with other SRAM views (run record "Outline at
   52%").
+* The SS model's hold on ``m_axis_tready`` is 8.64 ps above the block's own path, and ``make views-check`` fails on
+  it. The router's model writer counts two inputs of one gate that carry this signal as switching together, which
+  its own hold paths from that port do not show (run record "Hand-off views").
 * The macros have typical-only timing views and no layout. Their timing, power and IR drop are estimates, and the
   GDS holds their LEF outline and pins only.
 * The shift model exists at SS only, so the top has no view for scan hold at FF. The block's own hold in shift at FF
-  passes at +9.4 ps.
+  passes at +8.7 ps.
 * The models leave out exceptions with ``-through`` or ``-to``. In these constraints those are the bounds between
   the two clocks, which lie inside the block.
-* Sign-off's DRC deck ran on 101 of the die's 504 windows, and a second draw also passed, but the rest of the die
-  has not been checked by it. The kit has no LVS deck, so sign-off's LVS traced metal and vias only, and it has no
-  antenna rules.
-* Sign-off's RTL comparison leaves 53 of 15,907 registers of the synthesized netlist to 20,000 random cycles. The
-  project's own equivalence proof of the global placement netlist with the RTL is complete.
-* The SRAM clock pins arrive at or a few picoseconds before their branch's mean, not the 50 ps ahead that the
-  plan asks for, and their input hold is met by hold buffers.
+* Sign-off's DRC deck ran on 92 of the die's 459 windows, and the rest of the die has not been checked by it. The
+  kit has no LVS deck, so sign-off's LVS traced metal and vias only, and it has no antenna rules.
+* Sign-off's RTL comparison leaves 53 of 49,370 compare points of the synthesized netlist to 20,000 random cycles.
+  The project's own equivalence proof of the global placement netlist with the RTL is complete.
+* The SRAM clock pins arrive 5.0 ps or more before their branch's mean, not the 50 ps ahead that the plan asks for,
+  and their input hold is met by hold buffers. The margin is from the own checks of the same ``make signoff`` call.
 * Power is read from an activity run without cell delays, so glitch power is left out.
 * The mutant score of the whole design is 83% (25 of 30) against 85%, listed as open in ``signoff/pending``.

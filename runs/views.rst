@@ -1,6 +1,112 @@
 Hand-off views
 ==============
 
+Layout of 51b64a9
+-----------------
+
+The views were built with ``make views THREADS=4`` from the final database of the layout of 51b64a9, in which the
+slot memory lies turned along the north edge with M4 stubs at its pins (run record "Outline at 52%"). Its
+``final.odb`` has sha256 b6bbc53f3c3f... and its final DEF 693b380577d5..., and the full sign-off run of the same
+layout read that DEF and the GDS 4f6beb294cb8... (run record "Full sign-off run"). ``make -n views`` listed only the
+four model sessions and the copy, so make rebuilt nothing up to ``final.odb`` and left the GDS as it was. The final
+database, DEF, netlist and GDS had the same sha256 after the build as before it. The four model sessions took 59 s
+and ``make views-check THREADS=4`` 9 s. The scripts and targets are those of 8c6081e, unchanged.
+
+Read-back
+~~~~~~~~~
+
+The abstract has the die's size, and its pins match the netlist's port bits. The supply straps are one VSS shape
+fewer than on the upright layout, and the signal pins keep their layers::
+
+    PASS LEF macro rosetown_ecr is 263.142 x 165.24 um, the die 263.142 x 165.24 um
+    LEF supply pin VDD: 26 shapes on M9
+    LEF supply pin VSS: 26 shapes on M9
+    PASS LEF signal pins 487, netlist port bits 487, 0 without a pin of their direction
+    LEF signal pins by layer: M4 97, M5 390
+
+22 of the 23 checks passed. The SS model's hold on ``m_axis_tready`` failed, so the target stopped with an error:
+
+====== ====== ============== ========= ==================================== ====================================
+Mode   Corner Block WNS      Model     Setup need, model / block            Hold need, model / block
+              setup / hold   pins
+====== ====== ============== ========= ==================================== ====================================
+func   SS     +36.1 / +27.9  487       ``m_axis_tready`` 170.35 / 170.35    ``m_axis_tready`` 216.48 / 207.84,
+                                                                            FAIL
+func   TT     +267.0 / +12.2 487       ``m_axis_tready`` 108.97 / 108.97    ``s_axis_tdata[133]`` 162.47 /
+                                                                            162.47
+func   FF     +342.6 / +6.9  487       ``m_axis_tready`` 75.98 / 75.98      ``s_axis_tdata[98]`` 137.24 / 137.24
+shift  SS     +5,359.2 /     487       ``scan_in[4]`` 74.16 / 74.16         ``scan_in[1]`` 178.30 / 178.30
+              +27.9
+====== ====== ============== ========= ==================================== ====================================
+
+Figures are in ps. Every block session met setup and hold, and its SPEF left 267 drivers without parasitics, none
+of them with a load. The models read 0.63 V and 100 C (SS), 0.70 V and 25 C (TT) and 0.77 V and 0 C (FF). The SS
+model's ``clk_core`` tree path is 224.6 to 336.6 ps at zero slew and its minimum period 1,139.9 ps (884.4 ps at TT,
+755.4 ps at FF). The shift model has 32 timing groups on the scan ports, the functional one none.
+
+Timing in the view sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view session printed the block's worst slack before it wrote its model. The sign-off figures are those of the
+full sign-off run of the same layout (``slack`` items, run record "Full sign-off run"), which come from sign-off's own
+extraction with the ``BUFx4_ASAP7_75t_R`` driver. In functional mode the two differ by up to 16.7 ps, at SS setup,
+and the final stage had given the same +36.1 ps on the router's extraction.
+
+====== ====== ===================== ==================== ===================== ===================
+Mode   Corner Setup WNS, views      Setup WNS, sign-off  Hold WNS, views       Hold WNS, sign-off
+====== ====== ===================== ==================== ===================== ===================
+func   SS     +36.1 ps              +52.8 ps             +27.9 ps              +29.3 ps
+func   TT     +267.5 ps             +267.9 ps            +12.4 ps              +14.5 ps
+func   FF     +343.1 ps             +343.0 ps            +7.2 ps               +8.7 ps
+shift  SS     +5,359.1 ps           +5,393.8 ps          +27.9 ps              +29.3 ps
+====== ====== ===================== ==================== ===================== ===================
+
+At TT and FF the read-back's block session reads the SDC view written at SS, so its slack is up to 0.5 ps below the
+view session's.
+
+The SS model's hold on ``m_axis_tready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Block hold from m_axis_tready to u_streamer.skid_data[9]$_DFFE_PP_/D: slack 48.48 ps, need 207.84 ps at the clock pin
+    FAIL model hold on m_axis_tready 216.48 ps, the block's path 207.84 ps at the clock pin
+    make: *** [Makefile:236: views-check] Error 1
+
+The model asks the top for 8.64 ps more hold at ``m_axis_tready`` than any path of the block needs. We timed every
+hold path from the port to the 269 registers that it reaches, from the read-back's block inputs (final netlist, SS
+SPEF and SDC view) and again on the final database with the views' SPEF and constraints. None needs more than 207.84
+ps for a rising input (207.63 ps falling), both at ``u_streamer.skid_data[9]``. The netlist and the SPEF therefore
+agree with the block figure, and the extra hold comes from how the router writes the model.
+
+The port reaches two inputs of the skid buffer's select gates, for example A1 and B1 of the OAI22
+``u_streamer._2814_``. The router times inputs of one gate that carry one signal as switching together. Its hold paths
+from ``m_axis_tready`` are the same with that treatment on or off (48.48 ps of slack at ``u_streamer.skid_data[9]``
+both ways), but the model it writes is not. A model written in a scratch session with that treatment off gives 207.84
+ps rising and 207.63 ps falling on ``m_axis_tready``, equal to the block's paths, but its setup on the same port drops
+to 162.13 ps against the block's 170.35 ps. 46 of its 600 port setup and hold checks move by more than 0.5 ps, among
+them ``s_axis_tvalid`` hold (164.29 against 168.66 ps) and the setup of both reset inputs (6 to 21 ps). Neither
+setting gives a model that agrees with the block on both checks. The scratch models are not views, and the SS model in
+``build/rosetown_ecr/views`` is the one that failed.
+
+The error lies on the safe side for hold at the abutment, since a top timed with the SS model pads ``m_axis_tready``
+by up to 8.64 ps more than it must. The TT and FF models and the shift model passed. The views script and the
+read-back were not changed, so ``make views-check`` fails on this layout until the model and the block's paths
+agree on that port.
+
+Not checked
+~~~~~~~~~~~
+
+* The GDS was not read back by any tool. It is byte for byte the GDS that sign-off read.
+* Each model is compared on two ports, at zero slew, with one setup and one hold check. The other inputs, other
+  slews and the clock-to-output arcs were read with the model but not compared.
+* The shift model exists at SS only, so the top has no view for scan hold at FF.
+* The models leave out exceptions with ``-through`` or ``-to``. In these constraints those are the bounds between
+  the two clocks, which lie inside the block.
+
+Layout of 689b13e
+-----------------
+
 The views were built with ``make views THREADS=4`` from the final database of the layout of 689b13e, the one of run
 record "Full sign-off run" (``final.odb`` sha256 a7dd6437a9b5..., final DEF 3381832df28a...). Before the build,
 every stage's content stamp matched its inputs, so make rebuilt nothing up to ``final.odb``. The final database, DEF
@@ -8,7 +114,7 @@ and netlist had the same sha256 after the build as before it, and the GDS it cop
 that sign-off read. The four model sessions and the GDS step took 69 s.
 
 Models without wires
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The script as it stood wrote every model from a session whose timer had no wires. The router extracts the routed
 metal, but hands the result to the timer only through a SPEF that is written and read back, which its log notes
@@ -33,7 +139,7 @@ The old model promised the top 63 ps less hold at the stream inputs than the blo
 could have passed with hold misses at the abutment.
 
 Timing in the view sessions
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each session prints the block's worst slack just before it writes its model. The figures come from the router's
 extraction and carry no input driver, and sign-off's from its own extraction with the ``BUFx4_ASAP7_75t_R`` driver,
@@ -49,7 +155,7 @@ shift  SS     +5,467.9 ps           +5,509.8 ps          +25.0 ps              +
 ====== ====== ===================== ==================== ===================== ===================
 
 Shift mode
-----------
+~~~~~~~~~~
 
 The shift model (``rosetown_ecr_shift_SS.lib``) and its constraints (``rosetown_ecr_shift.sdc``) come from a session
 with ``SIGNOFF_MODE=shift``. The top needs this model, because the functional one carries no timing on any scan port:
@@ -58,7 +164,7 @@ eight ``scan_in`` bits and clock-to-output arcs on all eight ``scan_out`` bits, 
 against none.
 
 Read-back
----------
+~~~~~~~~~
 
 By the time of the read-back ``build/rosetown_ecr`` held the layout of the 52% outline (run record "Outline at
 52%"), and the views above lay in a saved copy of the earlier build folder (``build/rosetown_ecr_689b13e``). They were copied to a scratch folder,
@@ -111,7 +217,7 @@ are unused SRAM read-data bits and unused full-adder carries, which drive no net
 (SS), 0.70 V and 25 C (TT) and 0.77 V and 0 C (FF).
 
 Failing cases
--------------
+~~~~~~~~~~~~~
 
 The SS model of the old script, put in place of the new one, fails the model read-back and stops the target::
 
@@ -122,7 +228,7 @@ The SS model of the old script, put in place of the new one, fails the model rea
 A model session without the block session's figures stops with an error, and so fails too.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The views of the 52% outline now in ``build/rosetown_ecr`` were not built, since its full sign-off run had not
   been recorded.
