@@ -356,8 +356,8 @@ Corrected planned size
 
 The estimate above was low by about a third. The size that the design has at ``NUM_BANKS`` = 8, the setting nearest
 the plan, is below, and it is the planned size from here on. Synthesized counts are from the synthesis report of the
-frozen RTL, final counts from the final netlist of the layout with the turned slot memory (run record "Full sign-off
-run").
+frozen RTL, final counts from the final netlist of the layout of 51b64a9, the one of run record "Full sign-off run", whose
+placement check counts the same 67,217 cells.
 Final cells of a unit are those that keep a synthesized name, so resizing and restructuring move a few cells between
 a unit and the repair row. The repair, clock tree and hold buffers are counted apart, and tap and fill cells are left
 out.
@@ -365,23 +365,23 @@ out.
 =============================================== =========== ========== ================
 Unit                                            Synthesized Final      Final area (um2)
 =============================================== =========== ========== ================
-8 heap banks                                    41,896      40,753     7,380.3
-inversion                                       5,699       5,643      1,044.6
-ingress and filter                              2,687       2,657      593.7
+8 heap banks                                    41,896      40,875     7,385.9
+inversion                                       5,699       5,649      1,045.9
+ingress and filter                              2,687       2,670      594.9
 crossbar                                        2,250       2,249      513.6
-streamer                                        2,163       2,146      381.5
-register file                                   728         686        119.0
+streamer                                        2,163       2,145      381.3
+register file                                   728         687        119.1
 register port                                   185         185        40.1
 reset synchronizers                             6           8          1.6
-top (scan-out gating, port logic)               1,068       1,054      51.7
-repair buffers and resized cells                            6,012      494.0
+top (scan-out gating, port logic)               1,068       1,052      51.5
+repair buffers and resized cells                            5,835      472.2
 clock tree and SRAM clock buffers                           1,125      169.2
-hold buffers                                                4,760      383.5
-total                                           56,682      67,278     11,173.0
+hold buffers                                                4,737      381.3
+total                                           56,682      67,217     11,156.7
 =============================================== =========== ========== ================
 
 The cell count the specification plans is about 50,000 placed cells. The synthesized netlist is 13% above that and the
-placed one 35% above. Most of the excess lies in the heap banks and in the repair and hold buffers. The sign-off size
+placed one 34% above. Most of the excess lies in the heap banks and in the repair and hold buffers. The sign-off size
 check's own setting is twice the plan, because synthesis settings alone move the count by half, so this design passes
 it, and the README keeps the count against the plan.
 
