@@ -9,7 +9,8 @@ notes give what the chip needs around the block.
 
 Unless a figure names another run, the layout figures below come from the full sign-off run of the layout of
 51b64a9 (run record "Full sign-off run"), and the views' figures from the views of that layout (run record
-"Hand-off views").
+"Hand-off views"). The release's clean-clone run of 7b62905 rebuilt the same layout and views and gave the same
+figures (run record "Release 1.0").
 
 Outline and pins
 ----------------
