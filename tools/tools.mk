@@ -21,3 +21,7 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 # Gate-level simulation, zero delay in four states from an unknown start: $(call GATE_SIM,TOP,FILE_LIST,FILES)
 GATE_SIM_THREADS = 4
 GATE_SIM = $(SIM) sim -nospecify --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) --seed 1 --top $(1) -f $(2) $(3)
+
+# RTL simulation of the bench with the premise checks bound in, as a template: scripts/survivor_props.py fills in
+# {top}, {files} (a file list) and {args} (plusargs)
+export RTL_SIM = $(SIM) sim --timescale 1ns/1ps --threads 2 --build-threads 2 --seed 1 --top {top} -f {files} {args}
