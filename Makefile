@@ -341,8 +341,10 @@ function: lib
 # Full sign-off of the routed design: the layout to GDS, every check of the sign-off command in both modes at
 # every corner, and the project's own checks on the final netlist and database, each also shown failing once. Every
 # own check runs, and the target fails if any of them failed.
-OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop
-OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails
+OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
+	survivor-props
+OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
+	survivor-props-fails
 
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
@@ -367,6 +369,7 @@ check-floorplan-final: $(OUT)/final.odb
 # The test command: everything CI runs on a landing
 ci:
 	$(MAKE) function
+	$(MAKE) survivor-props survivor-props-fails
 	$(MAKE) ci-flow
 
 clean:

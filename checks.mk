@@ -46,3 +46,24 @@ check-clock-tree-fails:
 		scripts/report_clock_tree.tcl > $(CASE_DIR)/check_clock_tree_fails.log
 	cat $(CASE_DIR)/check_clock_tree_fails.log
 	grep -q "^FAIL port register .*s_axis_tdata\[0\]" $(CASE_DIR)/check_clock_tree_fails.log
+
+# Premises of the arguments for the mutants that the sign-off command's proofs leave undecided, in the bench's twelve
+# runs on the RTL (run record "Mutant proofs and patience"), and their bad inputs: a bank whose end-seen flag is set
+# by reset, heap macros that rewrite every word at every idle edge, and a driver that breaks each premise once
+SURVIVOR_DIR = build/survivor_props
+SURVIVOR_JOBS ?= 4
+
+.PHONY: survivor-props survivor-props-fails
+
+survivor-props:
+	python3 scripts/survivor_props.py $(SURVIVOR_DIR)/runs --jobs $(SURVIVOR_JOBS)
+
+survivor-props-fails:
+	@mkdir -p $(SURVIVOR_DIR)
+	python3 scripts/survivor_props.py $(SURVIVOR_DIR)/cases --cases
+	sed "s/      end_seen <= 1'b0;/      end_seen <= (BANK == 0);/" rtl/heap_bank.sv > $(SURVIVOR_DIR)/heap_bank_end_seen.sv
+	! cmp -s rtl/heap_bank.sv $(SURVIVOR_DIR)/heap_bank_end_seen.sv
+	python3 scripts/survivor_props.py $(SURVIVOR_DIR)/end_seen_case --only test=workload,seed=1 \
+		--replace rtl/heap_bank.sv=$(SURVIVOR_DIR)/heap_bank_end_seen.sv --expect-fail "PREMISE FAIL end_seen"
+	python3 scripts/survivor_props.py $(SURVIVOR_DIR)/ram_case --only test=workload,seed=1 \
+		--first tests/cases/idle_rewrite_all.svh --expect-fail "BENCH FAIL"

@@ -129,3 +129,7 @@ same 30 mutants, and the outcomes are as in the full run. Sign-off's run of muta
 and passes. The score over the whole design stays at 25 of 30. If all five survivors are equivalent in functional
 operation, as argued above, no bench test can raise it on this draw. The ``rosetown_ecr:mutants:all`` row in
 ``signoff/pending`` stays, with the reasons above.
+
+Run record "Mutant proofs and patience" shows why the sign-off command decided none of the five: it stops each
+proof at a CPU limit that its patience setting does not reach, and ``make survivor-props`` checks the premises of
+the arguments above in the bench's runs.

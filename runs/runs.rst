@@ -68,3 +68,5 @@ Records
 * "Mutant search": the search for tests against the five surviving mutants.
 * "Hand-off views": the views, their read-back, and the models' fix.
 * "Release 1.0": the clean-clone sign-off run of 1.0, its comparison with the README, and the release run.
+* "Mutant proofs and patience": why the command's proofs leave the five survivors undecided at any patience, and the
+  premise check that stands in.

@@ -1,0 +1,2 @@
+// Failing case of the mutant 13 premise: the heap macros rewrite every word at every idle edge
+`define IDLE_REWRITE_ALL
