@@ -5,6 +5,8 @@ CI flow
 Verilator are there, and calls ``make ci``. That runs, on eight threads:
 
 * ``make function``: sign-off's lock, design, bench, coverage and mutant checks;
+* ``make survivor-props survivor-props-fails``: the premise checks for the surviving mutants in the bench's twelve
+  runs, and their failing cases (run record "Mutant proofs and patience");
 * ``make ci-flow``: the restricted views, synthesis, the floorplan with the power grid and scan swap, stitching,
   global placement, the approved-list check of every netlist and layout, the constraint check of both modes,
   equivalence of the global placement netlist with the RTL, the early sign-off run on its DEF and the floorplan
@@ -14,6 +16,20 @@ That is the list the specification gives for CI. Up to 689b13e CI also took the 
 on the final netlist and database with their failing cases, which took it to about 26 minutes against the aim of 20.
 Those now run with every ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input
 on every full run, though no longer on every landing.
+
+Clean clone on 23e6326, with the premise checks
+-----------------------------------------------
+
+One ``patience`` (3) serves CI and ``make signoff``; a higher one does not reach the mutant proofs (run record
+"Mutant proofs and patience"), so it would buy nothing. From a fresh clone with an empty home folder and an empty
+environment apart from ``PATH``, on a machine with nothing else running::
+
+    git clone /work/main /var/cache/rosetown/ciclone
+    cd /var/cache/rosetown/ciclone
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 649 s (10.8 minutes). Sign-off's mutant check took 390 s of it, and the premise checks with their
+failing cases a few seconds. Earlier CI times below were taken with other runs sharing the machine.
 
 Clean clones on bdd5ba6 and 51b64a9
 -----------------------------------
