@@ -60,7 +60,8 @@ Mutant   Change                                           Sequential proof (20 s
 13       bank 1's odd heap macro ``ce_in`` stuck at 1     log empty: stopped         decided in 0.27 s: "Output 0
                                                                                      of miter "spread" was
                                                                                      asserted in frame 0."
-16       ``scan_en`` stuck at 0 in ``scan_en | scan_mode`` log empty: stopped        log empty: stopped
+16       ``scan_en`` stuck at 0 in ``scan_en |``          log empty: stopped         log empty: stopped
+         ``scan_mode``
 30       bank 7 ``left_moves``, bit 9 of the sinking      log empty: stopped         log empty: stopped
          order stuck at 0
 5        ``u_reg_port.state_q[0]`` stuck at 0 at reset    combinational miter        "Property proved" in 0.01 s:
