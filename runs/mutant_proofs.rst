@@ -139,6 +139,23 @@ size, and the idle-rewrite model, which judges the outputs rather than the reads
 
 Both targets run in ``make ci`` on every landing and in ``make signoff`` with the own checks.
 
+Full sign-off run on 63c03fa
+----------------------------
+
+``make THREADS=8 signoff`` on 63c03fa, whose layout inputs are those of 0890858: the layout was rebuilt on this
+machine from an empty build folder with ``make THREADS=8 gds`` to the same final DEF (sha256 693b380577d5...), and
+the run took 2,032 s (34 minutes, the machine otherwise idle), sign-off and own checks together. It exited 0::
+
+    OPEN  mutants      1 of 2 items passed, 1876 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN rosetown_ecr (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals that of the release 1.0 runs (setup WNS func SS +52.8 ps, hold +8.7 ps at FF,
+mutants 83.333% and 75%, IR 0.718%, power 78.52 mW), so no README figure changed. Every own check passed, the
+premise checks among them (12 of 12 runs, with the listed miss), and each failing case failed.
+
 What this does not show
 -----------------------
 

@@ -39,6 +39,7 @@ keep-outs in the layout,  sign-off  +52.8 ps         0                +8.7 / +8.
 51b64a9
 clean clone for release,  sign-off  +52.8 ps         0                +8.7 / +8.7 ps none     0       42,561 (8,949)
 7b62905
+mutant tool: row, 63c03fa sign-off  +52.8 ps         0                +8.7 / +8.7 ps none     0       42,561 (8,949)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -46,7 +47,7 @@ has over 5 ns of slack in every run. The e7d5eb6 run misses setup only on the se
 ``clk_core`` chain's first SI pin in functional mode (run record "Full sign-off run"). The rows from 27b2dbd on are the three outline attempts and the runs of the
 third (run record "Outline at 52%"). The a8af8d7 run failed on an open clock pin and 11 M4 spacings at the stubs,
 and the runs of 9d2b576 and 003e282 were stopped once their IR drop had failed (2.63% and 2.61% on VSS), with every
-timing check passed. The last two rows are the same layout, the second rebuilt from a clean clone for the release (run record "Release 1.0"); the README's figures equal both. The turned-macro runs
+timing check passed. The last three rows are the same layout, the second rebuilt from a clean clone for the release (run record "Release 1.0") and the third rebuilt on a new machine after the mutant row became a ``tool:`` row (run record "Mutant proofs and patience"); the README's figures equal all three. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
