@@ -114,3 +114,70 @@ the full bit published at the append fails. A copy of the RTL with the full bit 
 The gate-level simulation of R4 has run on the synthesized and the final netlist and passes, and the four-state reset
 run of the final netlist passes. The grid and IR checks of R9 have run on the routed layout and pass (run record
 "Full sign-off run"). The layout picture is too small to show the slot memory's via stacks.
+
+Functional ECO 1
+----------------
+
+The plan's section on functional ECO 1 (the acknowledge withdrawn by a core reset) was reviewed in the same way,
+by a reviewer who had only the requirements and the plan. The reviewer worked a core reset through each cycle of the
+handshake and of each synchronizer, both resets together and in either order, a register-port reset and a second
+core reset during the retry, reads, and ``scan_mode``. Those cases held, apart from the rows below. Rows E1 to E6
+come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_core_n`` falls 1 ns after the edge that starts the acknowledge. The first draft bounded the path from
+       ``rst_core_n`` to ``reg_ack`` only to a ``clk_reg`` period less the output's 2.5 ns budget, so ``reg_ack``
+       could fall 3.5 ns after the edge, later than the requester's 2.5 ns before the next. The requester takes the
+       acknowledge, the port withdraws it and re-arms, ``reg_req`` is already low, and the write is undone as in
+       1.0. The draft's rule (every core reset that began before the edge) can't be met by any circuit.
+     - serious
+     - The path gets a bound of 3 ns with the output's budget, 0.5 ns inside, and the rule counts core resets that
+       begin at least 3 ns before the edge. The interface gives the window closer to the edge, in which the 1.0
+       outcome remains possible.
+     - Sign-off's timing of the ECO's layout with the new bound. The bench's sweep of a core reset through every
+       ``clk_core`` cycle of a write (zero-delay RTL, so the pin falls with the reset). A sweep at sub-cycle offsets
+       with a delayed netlist and a requester that samples 2.5 ns early was not run.
+   * - E2
+     - Inside that window the requester takes the acknowledge and holds ``reg_req`` for two more cycles, as the 1.0
+       protocol allows. The port has re-armed, runs the access again and acknowledges it, and a requester that has
+       raised its next request takes that acknowledge as the new one's.
+     - serious for such a requester
+     - None in the port, which can't tell what the requester sampled. The interface states the window, and a
+       requester that lowers ``reg_req`` in the cycle after ``reg_ack`` gets no second acknowledge.
+     - Not covered by a test: the window lies inside one ``clk_reg`` cycle.
+   * - E3
+     - ``scan_mode`` at 1, ``ack_pulse_q`` loaded with 1 and ``rst_core_n`` pulsed in a capture cycle: 1.0 drives
+       ``reg_ack`` high and the ECO low. ``core_seen_q`` and ``ack_prev_q`` join no chain, so the held-back
+       acknowledge and the withdrawal are not reached by scan.
+     - minor
+     - The plan says so, and that scan patterns must be generated on the ECO's netlist. The chains themselves are
+       unchanged.
+     - The scan shift simulation through all eight chains of the ECO's netlist.
+   * - E4
+     - The plan's table had ``core_seen_q`` rise after ``ack_prev_q``. Both rise at E+1, and ``armed_q`` is set at
+       E+2. A test written from the table would check the wrong edge.
+     - cosmetic
+     - The row is corrected.
+     - The bench's sweep checks the outcome at every offset, not the edge.
+   * - E5
+     - ``u_core_reset_reg``'s output select is an ``OA222x2``. Since the stage's QN is already 1 whenever
+       ``rst_core_n`` is low, an ``AO21x1`` would do.
+     - cosmetic
+     - None. The ECO keeps the cell that the other two synchronizers' selects use, which synthesis of the patched
+       RTL also picks.
+     - Equivalence of the ECO's netlist with the patched RTL.
+   * - E6
+     - The plan's hold-repair count named endpoints without a hold check (the first stage's tied D input and the
+       paths from ``rst_core_n``) and left out ``armed_q`` and the state flops, which gain new short paths.
+     - cosmetic
+     - The plan names the five endpoints. The bound of five buffers stays.
+     - Sign-off's hold slack on the ECO's layout and its goal on cells added.

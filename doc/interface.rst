@@ -189,11 +189,11 @@ A core reset does the following:
   receiver must drop the partial batch.
 * All registers return to their reset values.
 * After release the token table is swept (about 260 cycles) with ``s_axis_tready`` low.
-* The register port is not reset. A pending request gets no ``reg_ack`` while the core is in reset, and is carried out
-  after the core reset ends. A write may be undone by the core reset when its ``reg_ack`` comes before the reset
-  ends or within three ``clk_reg`` cycles (15 ns) after it. That is the latency of the acknowledge through its
-  synchronizer, so a write carried out just before the reset can still be acknowledged after it. Configuration
-  must be written again after a core reset.
+* The register port is not reset. ``reg_ack`` falls at once and stays low during the core reset. Every access that
+  ``reg_ack`` confirms at a ``clk_reg`` edge took effect in ``clk_core`` after every core reset that began at least
+  3 ns before that edge. A pending request, or one whose access the core reset may have undone, is carried out after
+  the core reset ends and acknowledged once, and a read then returns the value after the reset. Registers written
+  before the core reset must be written again after it.
 
 A register-port reset does the following:
 
@@ -206,6 +206,26 @@ A register-port reset does the following:
 
 When both resets are asserted together the design ends in the same state as after each alone, and the first access
 after both end completes normally. Every reset may start at any point of a transfer or handshake.
+
+The 3 ns cover the output's 2.5 ns budget and the path from ``rst_core_n`` to ``reg_ack``. A core reset that begins
+later, less than 3 ns before the edge at which ``reg_ack`` is sampled, may or may not take ``reg_ack`` low in time, so
+the requester may take the acknowledge of an access that the reset then undoes, as in release 1.0. The port can't
+tell whether the requester took it, and it carries the access out again if ``reg_req`` is still high two ``clk_reg``
+edges after the acknowledge. A requester that holds ``reg_req`` that long after taking ``reg_ack`` then gets a second
+acknowledge for the same request. One that lowers ``reg_req`` in the cycle after ``reg_ack`` never does.
+
+Release 1.0 behaved differently, and a layout built from the release 1.0 database still does. There a write could
+be undone by a core reset although its ``reg_ack`` came before the reset ended or up to three ``clk_reg`` cycles
+(15 ns) after it, which is the acknowledge's latency through its synchronizer.
+
+=================================== ============================================= =============================================
+Core reset during an access          Release 1.0                                   From functional ECO 1
+=================================== ============================================= =============================================
+before the access is carried out     carried out after the reset, one ``reg_ack``  the same
+after it is carried out, before      ``reg_ack`` given, the write is undone        no ``reg_ack`` for it, the access is carried
+``reg_ack`` is sampled                                                             out again after the reset, one ``reg_ack``
+after ``reg_ack`` is sampled         the write is undone, as is every register      the same
+=================================== ============================================= =============================================
 
 Test mode
 ---------

@@ -595,6 +595,123 @@ token table                       swept after release (about 260 cycles),      n
 A register-port reset in the middle of a handshake can leave ``xfer_ack`` high in ``clk_core`` for a while. The port
 waits for it to fall before it takes a request, so a stale acknowledge never completes a new one.
 
+Functional ECO 1: acknowledge and core reset
+--------------------------------------------
+
+Release 1.0 lets ``reg_ack`` confirm a write that a core reset then undoes. ``xfer_ack`` rises in ``clk_core`` once the
+access is done, and the port shows ``reg_ack`` two or three ``clk_reg`` edges later, when the synchronized copy arrives.
+A core reset that begins in between clears the registers, but the acknowledge is already on its way, or even on the
+pin, and the requester takes it. From this ECO on, every access that ``reg_ack`` confirms at a ``clk_reg`` edge took
+effect after every core reset that began at least 3 ns before that edge. An access that a core reset catches is
+carried out again
+after the reset and acknowledged once, and a read then returns the value after the reset. The register-port reset,
+the stream ports and the rest of the register behaviour stay as they are.
+
+The change is made on the routed database of release 1.0 (the flow's ``final.odb``), as a real block's first fix after
+release would be. The released RTL, constraints and scripts stay as they are, so that make still rebuilds that
+database, and the change is kept as patches in ``eco/`` that make applies to a copy.
+
+Mechanism
+~~~~~~~~~
+
+A third reset synchronizer, ``u_core_reset_reg``, takes ``rst_core_n`` into ``clk_reg``. Like the other two, its
+output ``rst_core_reg`` rises asynchronously with the pin, falls two ``clk_reg`` edges after the pin is released, and
+follows the pin in ``scan_mode``. The port uses it in three places:
+
+* ``reg_ack`` is the AND of ``ack_pulse_q`` with both inverted resets, so an acknowledge on the pin falls as soon as a
+  core reset begins.
+* One flop, ``core_seen_q``, samples ``rst_core_reg`` at every edge, and the port's control logic reads only that
+  flop. ``rst_core_reg`` rises at any time, and the flop makes every control flop see the same value at one edge.
+* While ``core_seen_q`` is high the synchronized ``xfer_ack`` is not taken. A second flop, ``ack_prev_q``, remembers
+  that an acknowledge was shown in the cycle before. If ``core_seen_q`` is high while ``ack_pulse_q`` or
+  ``ack_prev_q`` is, the acknowledge is withdrawn: it was already held low on the pin by the reset, and the port is
+  re-armed, so the request that the requester still holds is started again.
+
+Here is the failing case of 1.0 and what happens now. A write to CAPACITY is carried out at core edge W and
+``xfer_ack`` rises. The synchronized acknowledge reaches the port at ``clk_reg`` edge E, which starts the pulse, and
+the requester samples ``reg_ack`` at E+1. ``rst_core_n`` falls 1 ns after E, which is 4 ns before E+1.
+
+================================= ================================ ================================================
+Event                             Release 1.0                      After this ECO
+================================= ================================ ================================================
+core registers                    CAPACITY back to 63 at the next  the same
+                                  core edge
+``reg_ack`` at E+1                high, the requester takes it     low, ``rst_core_reg`` holds it down
+port at E+1 and E+2               goes on to release and idle      ``ack_prev_q`` and ``core_seen_q`` are both
+                                                                   high from E+1, so ``armed_q`` is set at E+2
+after the core reset              nothing, CAPACITY reads 63       ``reg_req`` is still high, so the write is
+                                                                   carried out again and acknowledged once
+================================= ================================ ================================================
+
+A reset that begins earlier, while the port still waits for the acknowledge, needs no withdrawal. ``core_seen_q``
+holds back the synchronized ``xfer_ack`` until ``rst_core_reg`` has fallen, by which time the two synchronizer stages
+have sampled the cleared ``xfer_ack`` at least twice, so no stale acknowledge survives. ``xfer_req`` stays high and
+the register file carries the access out after its own reset, as it did in 1.0. A reset that begins after E+1 leaves
+the acknowledge alone, since the access was confirmed before the reset began.
+
+The register-port reset keeps its 1.0 behaviour. It drops a request in progress, retries included, and a request held
+through it is carried out again and acknowledged once. When both resets are asserted together the port reset wins
+in ``clk_reg``, and ``core_seen_q`` keeps the first access after both from taking a stale acknowledge.
+
+An asynchronous reset can begin just before an edge. The requester needs ``reg_ack`` settled 2.5 ns before the edge,
+and the path from ``rst_core_n`` to ``reg_ack`` is bounded to 0.5 ns, so the rule is met for every core reset that
+begins at least 3 ns before the edge at which ``reg_ack`` is sampled. A reset that begins closer to the edge may or
+may not take the pin low in time. The port can't tell which, and it withdraws the acknowledge as soon as
+``core_seen_q`` has seen the reset, which happens for any reset that begins up to the D input's setup time before the
+edge. If the requester took the acknowledge, its access is undone as in 1.0. If it also still holds ``reg_req`` two
+edges after the acknowledge, the access runs again and is acknowledged a second time, and a requester that counts
+acknowledges would then take that one for its next request. A requester that lowers ``reg_req`` in the cycle after
+``reg_ack`` gets no second acknowledge. The interface gives this window.
+
+New crossing and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` now also enters ``clk_reg``, through ``u_core_reset_reg``, with the same reset scheme as ``rst_reg_n``.
+Its release is synchronous to ``clk_reg``. Its assertion reaches ``core_seen_q`` and ``reg_ack`` through the
+synchronizer's asynchronous clear, which the existing bound of one core period from ``rst_core_n`` covers. The path to
+``reg_ack`` gets its own bound of 3 ns, of which the output's budget takes 2.5 ns, since the core period less that
+budget would leave nothing. ``core_seen_q`` and ``ack_prev_q`` are ordinary ``clk_reg`` flops.
+
+Cells
+~~~~~
+
+The patch needs these cells. They are added next to the port's logic in free sites, and every released cell stays in
+its place.
+
+================================================= ========================= =====
+Function                                          Cell                      Count
+================================================= ========================= =====
+``u_core_reset_reg`` stages                       ``DFFASRHQNx1``           2
+second stage's input                              ``INVx1``                 1
+``rst_core_reg``, the pin in ``scan_mode``        ``OA222x2``               1
+``core_seen_q`` and ``ack_prev_q``                ``DFFHQNx1``              2
+``ack_pulse_q`` for ``ack_prev_q``                ``INVx1``                 1
+synchronized acknowledge held back                ``AND2x2``                1
+withdrawal                                        ``AO21x1``                1
+re-arm of ``armed_q``                             ``AND2x2``                1
+``reg_ack`` with the third input                  ``NOR3x1``                1
+================================================= ========================= =====
+
+That is eleven cells added. One is removed, the two-input NOR that drives ``reg_ack`` today. The four new flops
+clock from the ``clk_reg`` tree's nearest leaf nets, so the tree gains four sinks and no buffer. The new short paths
+between ``clk_reg`` flops end at the D inputs of ``u_core_reset_reg``'s second stage, ``core_seen_q``,
+``ack_prev_q``, ``armed_q`` (through the withdrawal) and the state flops (through the held-back acknowledge). Hold
+repair may buffer each of these five, one buffer each at most. The first stage's D input is tied high, and the
+paths from ``rst_core_n`` have no hold check. The sign-off targets of the ECO are therefore at most 16 cells added,
+1 removed and none moved.
+
+Nets are counted the same way. The ten new cells other than the NOR drive ten new nets. Thirteen released nets gain
+or lose a pin: ``rst_core_n`` after its input buffer, the tie-high net, up to four ``clk_reg`` leaf nets, inverted
+``scan_mode``, inverted ``rst_core_n``, the synchronized acknowledge, inverted ``armed_q``, inverted ``ack_pulse_q``,
+the register-port reset and ``reg_ack``. Each hold buffer adds one net. The target is at most 28 nets rerouted.
+
+Release 1.0 has no spare cells, so the change can't be made in metal alone. No new flop joins a scan chain.
+``u_core_reset_reg``'s stages are reset flops like those of the other two synchronizers. ``core_seen_q`` and
+``ack_prev_q`` are plain flops that stay out of chain 7, because stitching them in would reorder the released chain
+and its placement. The logic behind them (the held-back acknowledge and the withdrawal) is therefore not reached by
+scan, and ``reg_ack`` now also falls when ``rst_core_n`` is pulsed in ``scan_mode``. Scan patterns for the block
+must be generated on the ECO's netlist.
+
 Estimates
 ---------
 
