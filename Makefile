@@ -192,14 +192,15 @@ $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb ;
 
 # GDS: the routed DEF with the cells' own layouts; the SRAM views have none and keep their LEF outline and pins
 GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS = $(GDS_PYTHON) scripts/merge_gds.py $(KIT)/KLayout/asap7.lyt $(1) $(2) \
+	--lef $(LIB)/asap7_tech_1x.lef $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) \
+	--gds $(GDS_CELLS) --empty '^fakeram'
 
 gds: $(OUT)/final.gds
 
 $(OUT)/final.gds: $(OUT)/final.def scripts/merge_gds.py $(LIB)/approved_cells.txt
 	$(UNCHANGED) || { \
-	$(GDS_PYTHON) scripts/merge_gds.py $(KIT)/KLayout/asap7.lyt $(OUT)/final.def $@ \
-		--lef $(LIB)/asap7_tech_1x.lef $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) \
-		--gds $(GDS_CELLS) --empty '^fakeram' && \
+	$(call MERGE_GDS,$(OUT)/final.def,$@) && \
 	$(STAMP); }
 
 # Hand-off views: GDS, netlist, abstract LEF, Liberty timing models and SPEF at each corner, and the constraints.
@@ -210,7 +211,10 @@ VIEW_SHIFT_CORNERS = SS
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-views: $(VIEW_MODELS) $(OUT)/final.gds
+# The views of the current design are those of functional ECO 1. Release 1.0's are still built by views-release.
+views: eco1-views
+
+views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
 
 $(OUT)/views/$(DESIGN)_%.lib: $(OUT)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(SDC_FILES)
@@ -230,21 +234,27 @@ $(OUT)/views/$(DESIGN)_shift_%.lib: $(OUT)/final.odb flow/views.tcl $(FLOW_SETTI
 # session runs, and the target fails if any of them failed.
 VIEW_CHECKS = $(foreach corner,$(VIEW_CORNERS),func:$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),shift:$(corner))
 
-.PHONY: views-check
-views-check: views flow/views_check.tcl
-	@mkdir -p $(OUT)/views_check
+# $(call CHECK_VIEWS,DIR) reads back the views in DIR/views
+CHECK_VIEWS = mkdir -p $(1)/views_check; \
 	status=0; \
-	VIEW_CHECK=lef $(PNR_RUN) -log $(OUT)/views_check/lef.log flow/views_check.tcl || status=1; \
+	OUT=$(1) VIEW_CHECK=lef $(PNR_RUN) -log $(1)/views_check/lef.log flow/views_check.tcl || status=1; \
 	for view in $(VIEW_CHECKS); do \
-		mode=$${view%:*}; corner=$${view#*:}; \
-		rm -f $(OUT)/views_check/$${mode}_$$corner.block; \
-		VIEW_CHECK=block SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
-			$(PNR_RUN) -log $(OUT)/views_check/block_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
-		VIEW_CHECK=model SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
-			$(PNR_RUN) -log $(OUT)/views_check/model_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
+		mode=$${view%:*}; corner=$${view\#*:}; \
+		rm -f $(1)/views_check/$${mode}_$$corner.block; \
+		OUT=$(1) VIEW_CHECK=block SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
+			$(PNR_RUN) -log $(1)/views_check/block_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
+		OUT=$(1) VIEW_CHECK=model SIGNOFF_MODE=$$mode VIEW_CORNER=$$corner \
+			$(PNR_RUN) -log $(1)/views_check/model_$${mode}_$$corner.log flow/views_check.tcl || status=1; \
 	done; \
-	grep -h '^\(PASS\|FAIL\)' $(OUT)/views_check/lef.log $(OUT)/views_check/block_*.log $(OUT)/views_check/model_*.log; \
+	grep -h '^\(PASS\|FAIL\)' $(1)/views_check/lef.log $(1)/views_check/block_*.log $(1)/views_check/model_*.log; \
 	exit $$status
+
+.PHONY: views-check views-check-release views-release
+views-check: eco1-views flow/views_check.tcl
+	$(call CHECK_VIEWS,$(ECO1))
+
+views-check-release: views-release flow/views_check.tcl
+	$(call CHECK_VIEWS,$(OUT))
 
 # Cells are drawn only when the picture is large, so it is drawn at four times the size and scaled down
 picture: $(OUT)/layout.png
@@ -339,8 +349,8 @@ function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Full sign-off of the routed design: the layout to GDS, every check of the sign-off command in both modes at
-# every corner, and the project's own checks on the final netlist and database, each also shown failing once. Every
-# own check runs, and the target fails if any of them failed.
+# every corner, and the project's own checks on the final netlist and database, each also shown failing once. Then
+# the same for functional ECO 1 on that database. Every own check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
 	survivor-props
 OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
@@ -349,13 +359,14 @@ OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-signoff: $(OUT)/final.gds
+signoff: $(OUT)/final.gds $(ECO1)/final.gds $(ECO1)/synth.v
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) layout-checks 2>&1 | tee build/signoff/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # Approved list on the final netlist and database
@@ -374,3 +385,6 @@ ci:
 
 clean:
 	rm -rf $(OUT)
+
+# Functional ECO 1 on the released database
+include eco/eco1.mk

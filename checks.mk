@@ -4,6 +4,7 @@ DB ?= $(OUT)/final.odb
 NETLIST ?= $(OUT)/final.v
 STAGE ?= final
 HOLD_LIST_DIR ?= $(OUT)
+REPORT_OUT ?= $(OUT)
 CASE_DIR = build/own_checks
 SPEF_ENV = $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS)) $(if $(SPEF_FF),SPEF_FF=$(SPEF_FF))
 
@@ -20,7 +21,7 @@ check-hold-buffers:
 	env CHECK_DB=$(DB) HOLD_LIST_DIR=$(HOLD_LIST_DIR) $(PNR_RUN) scripts/check_hold_buffers.tcl
 
 check-clock-tree:
-	env CHECK_DB=$(DB) STAGE=$(STAGE) $(SPEF_ENV) $(PNR_RUN) scripts/report_clock_tree.tcl
+	env CHECK_DB=$(DB) STAGE=$(STAGE) OUT=$(REPORT_OUT) $(SPEF_ENV) $(PNR_RUN) scripts/report_clock_tree.tcl
 
 # Each check must reject its bad input with the FAIL line named
 check-vt-share-fails:

@@ -7,7 +7,8 @@ endif
 NETLIST ?= build/rosetown_ecr/final.v
 GATE_SIM_DIR = build/gate_sim
 GATE_SIM_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
-GATE_SIM_RUN = $(GATE_SIM_DIR)/$(basename $(notdir $(NETLIST)))
+# One folder for each netlist, named after its path, so that the release's and the ECO's final netlists keep theirs
+GATE_SIM_RUN = $(GATE_SIM_DIR)/$(subst /,_,$(basename $(NETLIST)))
 
 .PHONY: scan-shift scan-shift-fails xprop xprop-fails
 
@@ -45,7 +46,7 @@ scan-shift-fails: $(NETLIST)
 		if $(MAKE) --no-print-directory -f gate_sim.mk scan-shift NETLIST=$$copy; then \
 			echo "the shift check passed a netlist with a broken chain ($$fault)"; exit 1; \
 		fi; \
-		grep -q "FAIL chain 3" $(GATE_SIM_DIR)/broken_$$fault/scan_shift.log || { \
+		grep -q "FAIL chain 3" $(GATE_SIM_DIR)/$(subst /,_,$(GATE_SIM_DIR))_broken_$$fault/scan_shift.log || { \
 			echo "the simulation did not fail chain 3 ($$fault)"; exit 1; }; \
 		echo "broken chain ($$fault) fails as it should"; \
 	done
@@ -62,4 +63,4 @@ xprop: $(GATE_SIM_RUN)/models.f tb/gate/xprop_tb.sv
 xprop-fails: $(NETLIST)
 	tclsh tests/cases/cut_reset.tcl $(NETLIST) $(GATE_SIM_DIR)/cut_reset.v
 	! $(MAKE) --no-print-directory -f gate_sim.mk xprop NETLIST=$(GATE_SIM_DIR)/cut_reset.v
-	grep -q "FAIL reg_ack" $(GATE_SIM_DIR)/cut_reset/xprop.log
+	grep -q "FAIL reg_ack" $(GATE_SIM_DIR)/$(subst /,_,$(GATE_SIM_DIR))_cut_reset/xprop.log

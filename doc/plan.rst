@@ -622,7 +622,8 @@ follows the pin in ``scan_mode``. The port uses it in three places:
   core reset begins.
 * One flop, ``core_seen_q``, samples ``rst_core_reg`` at every edge, and the port's control logic reads only that
   flop. ``rst_core_reg`` rises at any time, and the flop makes every control flop see the same value at one edge.
-* While ``core_seen_q`` is high the synchronized ``xfer_ack`` is not taken. A second flop, ``ack_prev_q``, remembers
+* While ``core_seen_q`` is high the synchronized ``xfer_ack`` is not taken, so the port neither pulses ``reg_ack``
+  nor lowers ``xfer_req``. A second flop, ``ack_prev_q``, remembers
   that an acknowledge was shown in the cycle before. If ``core_seen_q`` is high while ``ack_pulse_q`` or
   ``ack_prev_q`` is, the acknowledge is withdrawn: it was already held low on the pin by the reset, and the port is
   re-armed, so the request that the requester still holds is started again.
@@ -687,23 +688,25 @@ second stage's input                              ``INVx1``                 1
 ``core_seen_q`` and ``ack_prev_q``                ``DFFHQNx1``              2
 ``ack_pulse_q`` for ``ack_prev_q``                ``INVx1``                 1
 synchronized acknowledge held back                ``AND2x2``                1
+the same, inverted, for ``xfer_req``'s clear      ``NAND2x1``               1
 withdrawal                                        ``AO21x1``                1
 re-arm of ``armed_q``                             ``AND2x2``                1
 ``reg_ack`` with the third input                  ``NOR3x1``                1
 ================================================= ========================= =====
 
-That is eleven cells added. One is removed, the two-input NOR that drives ``reg_ack`` today. The four new flops
+That is twelve cells added. One is removed, the two-input NOR that drives ``reg_ack`` today. The four new flops
 clock from the ``clk_reg`` tree's nearest leaf nets, so the tree gains four sinks and no buffer. The new short paths
 between ``clk_reg`` flops end at the D inputs of ``u_core_reset_reg``'s second stage, ``core_seen_q``,
 ``ack_prev_q``, ``armed_q`` (through the withdrawal) and the state flops (through the held-back acknowledge). Hold
 repair may buffer each of these five, one buffer each at most. The first stage's D input is tied high, and the
-paths from ``rst_core_n`` have no hold check. The sign-off targets of the ECO are therefore at most 16 cells added,
+paths from ``rst_core_n`` have no hold check. The sign-off targets of the ECO are therefore at most 17 cells added,
 1 removed and none moved.
 
-Nets are counted the same way. The ten new cells other than the NOR drive ten new nets. Thirteen released nets gain
-or lose a pin: ``rst_core_n`` after its input buffer, the tie-high net, up to four ``clk_reg`` leaf nets, inverted
-``scan_mode``, inverted ``rst_core_n``, the synchronized acknowledge, inverted ``armed_q``, inverted ``ack_pulse_q``,
-the register-port reset and ``reg_ack``. Each hold buffer adds one net. The target is at most 28 nets rerouted.
+Nets are counted the same way. The eleven new cells other than the NOR drive eleven new nets. Fourteen released
+nets gain or lose a pin: ``rst_core_n`` after its input buffer, the tie-high net, up to four ``clk_reg`` leaf nets,
+inverted ``scan_mode``, inverted ``rst_core_n``, the synchronized acknowledge and its inverse, inverted ``armed_q``,
+inverted ``ack_pulse_q``, the register-port reset and ``reg_ack``. Each hold buffer adds one net. The target is at
+most 30 nets rerouted.
 
 Release 1.0 has no spare cells, so the change can't be made in metal alone. No new flop joins a scan chain.
 ``u_core_reset_reg``'s stages are reset flops like those of the other two synchronizers. ``core_seen_q`` and

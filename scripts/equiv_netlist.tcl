@@ -1,8 +1,8 @@
-# Copy of the global placement netlist without the scan outputs, which the RTL ties low
+# Copy of the global placement netlist (or of EQUIV_DB's) without the scan outputs, which the RTL ties low
 
 source flow/settings.tcl
 read_views SS
-read_db $out_dir/3_2_global.odb
+read_db [expr {[info exists ::env(EQUIV_DB)] ? $::env(EQUIV_DB) : "$out_dir/3_2_global.odb"}]
 set block [ord::get_db_block]
 
 set removed 0
