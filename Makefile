@@ -381,6 +381,7 @@ check-floorplan-final: $(OUT)/final.odb
 ci:
 	$(MAKE) function
 	$(MAKE) survivor-props survivor-props-fails
+	$(MAKE) eco1-function eco1-bench-fails
 	$(MAKE) ci-flow
 
 clean:

@@ -2,7 +2,7 @@
 
 ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
-ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_constraints.patch $(wildcard eco/eco1_bench.patch)
+ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_constraints.patch eco/eco1_bench.patch
 ECO1_CONFIG = signoff/$(DESIGN)_eco1.toml
 ECO1_SDC = $(ECO1_SRC)/constraints/rosetown_ecr.sdc
 
@@ -24,6 +24,28 @@ $(ECO1_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.s
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done && \
 	python3 eco/design_copy.py design.json $(ECO1_SRC) > $@ && \
 	$(STAMP); }
+
+# The patched bench on release 1.0's RTL, which must fail its core reset sweep
+$(ECO1)/bench_on_1_0/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst) eco/eco1_bench.patch eco/design_copy.py
+	$(UNCHANGED) || { \
+	rm -rf $(ECO1)/bench_on_1_0 && mkdir -p $(ECO1)/bench_on_1_0 && \
+	cp -r rtl tb $(ECO1)/bench_on_1_0/ && \
+	patch -s -d $(ECO1)/bench_on_1_0 -p1 < eco/eco1_bench.patch && \
+	python3 eco/design_copy.py design.json $(ECO1)/bench_on_1_0 > $@ && \
+	$(STAMP); }
+
+# Sign-off's function checks of the patched design, and the patched bench failing on release 1.0's RTL
+.PHONY: eco1-function eco1-bench-fails
+
+eco1-function: $(ECO1_SRC)/design.json lib
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function -j $(SIGNOFF_JOBS)
+
+eco1-bench-fails: $(ECO1)/bench_on_1_0/design.json lib
+	! signoff run $(ECO1_CONFIG) -D copy=bench_on_1_0 --only bench --out build/signoff/eco1_bench_on_1_0 -j $(SIGNOFF_JOBS) \
+		> $(ECO1)/bench_on_1_0.log 2>&1
+	cat $(ECO1)/bench_on_1_0.log
+	grep -q "fail run/test=reset_min" $(ECO1)/bench_on_1_0.log
+	grep -h "core reset sweep failed" build/signoff/eco1_bench_on_1_0/bench/*reset_min*.log
 
 # Synthesis of the patched RTL: the reference for equivalence, not the source of the layout
 eco1-synth: $(ECO1)/synth.v

@@ -1,6 +1,10 @@
 include = "signoff/rosetown_ecr.limits.toml"
-design = "build/eco1/src/design.json"
+design = "build/eco1/$copy/design.json"
 patience = 3
+
+# The patched copy; bench_on_1_0 holds release 1.0's RTL with the patched bench, for the failing case of the bench
+[vars]
+copy = "src"
 
 # The patched sources' synthesis is the reference for equivalence, and the layout is the ECO's on the released
 # routed database
