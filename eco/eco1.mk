@@ -110,6 +110,7 @@ ECO1_CHECKS = check-vt-share check-hold-buffers check-clock-tree scan-shift xpro
 ECO1_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails
 
 eco1-checks: $(ECO1)/final.gds $(ECO1)/synth.v
+	@mkdir -p $(ECO1)/reports
 	status=0; \
 	$(CHECK_CELLS) $(ECO1)/final.def $(ECO1)/final.v || status=1; \
 	env CHECK_DB=$(ECO1)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl || status=1; \

@@ -150,12 +150,23 @@ add_cell eco1_core_select OA222x2_ASAP7_75t_R {u_reg_reset.stage2_n$_DFF_PN0_} \
         C2 eco1_core_stage2 Y eco1_rst_core_reg]
 
 # The port's sample of the core reset, and the acknowledge of the cycle before
-add_cell {u_reg_port.core_seen_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R {u_reg_port.u_ack_sync.stage2$_DFF_P_} \
-    [list CLK $clock D eco1_rst_core_reg QN eco1_core_seen_low]
+# Both are scan flops appended to the end of the clk_reg chain, ahead of its scan_out gate.
+set chain_gate scan_out_gate_$reg_chain
+set chain_end [[pin_net $chain_gate A] getName]
+set chain_enable ""
+foreach iterm [[net_of $chain_end] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set chain_enable [[pin_net [[$iterm getInst] getName] SE] getName]
+    }
+}
+puts "ECO: chain $reg_chain ends on $chain_end, scan enable $chain_enable"
+add_cell {u_reg_port.core_seen_q$_DFF_P_} SDFHx1_ASAP7_75t_R {u_reg_port.u_ack_sync.stage2$_DFF_P_} \
+    [list CLK $clock D eco1_rst_core_reg SE $chain_enable SI $chain_end QN eco1_core_seen_low]
 add_cell eco1_ack_pulse_inv INVx1_ASAP7_75t_R {u_reg_port.ack_pulse_q$_DFF_P_} \
     [list A $ack_pulse_low Y eco1_ack_pulse]
-add_cell {u_reg_port.ack_prev_q$_DFF_P_} DFFHQNx1_ASAP7_75t_R {u_reg_port.ack_pulse_q$_DFF_P_} \
-    [list CLK $clock D eco1_ack_pulse QN eco1_ack_prev_low]
+add_cell {u_reg_port.ack_prev_q$_DFF_P_} SDFHx1_ASAP7_75t_R {u_reg_port.ack_pulse_q$_DFF_P_} \
+    [list CLK $clock D eco1_ack_pulse SE $chain_enable SI eco1_core_seen_low QN eco1_ack_prev_low]
+move_pin $chain_gate A eco1_ack_prev_low
 
 # done waits while the core reset is seen. xfer_req's own term reads the synchronizer's QN, so it gets the
 # inverted copy.
@@ -235,7 +246,7 @@ foreach inst $added {
         }
     }
 }
-foreach name [list $ack_sync_low [$ack_sync getName] $armed_low $ack_out $port_reset] {
+foreach name [list $ack_sync_low [$ack_sync getName] $armed_low $ack_out $port_reset $chain_end] {
     dict set touched $name [net_of $name]
 }
 set channel [open $eco_dir/eco1_nets.txt w]
