@@ -156,12 +156,14 @@ come from that review.
      - Not covered by a test: the window lies inside one ``clk_reg`` cycle.
    * - E3
      - ``scan_mode`` at 1, ``ack_pulse_q`` loaded with 1 and ``rst_core_n`` pulsed in a capture cycle: 1.0 drives
-       ``reg_ack`` high and the ECO low. ``core_seen_q`` and ``ack_prev_q`` join no chain, so the held-back
-       acknowledge and the withdrawal are not reached by scan.
+       ``reg_ack`` high and the ECO low. The draft left ``core_seen_q`` and ``ack_prev_q`` out of the chains, so the
+       held-back acknowledge and the withdrawal were not reached by scan, against the plan's rule that only the
+       reset synchronizers are left out.
      - minor
-     - The plan says so, and that scan patterns must be generated on the ECO's netlist. The chains themselves are
-       unchanged.
-     - The scan shift simulation through all eight chains of the ECO's netlist.
+     - Both are scan flops at the end of chain 7, which grows from 80 to 82. The plan says that scan patterns must be
+       generated on the ECO's netlist.
+     - The scan shift simulation through all eight chains of the ECO's netlist, and the floorplan check, which
+       failed on the draft's two unscanned flops.
    * - E4
      - The plan's table had ``core_seen_q`` rise after ``ack_prev_q``. Both rise at E+1, and ``armed_q`` is set at
        E+2. A test written from the table would check the wrong edge.
@@ -181,3 +183,12 @@ come from that review.
      - cosmetic
      - The plan names the five endpoints. The bound of five buffers stays.
      - Sign-off's hold slack on the ECO's layout and its goal on cells added.
+
+What has been run for ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's core reset sweep (``test=reset_min``) fails on release 1.0's RTL, with writes acknowledged and lost in 9
+of its cycles, and passes on the patched RTL, as do the other eleven runs (run record "Functional ECO 1"). Sign-off's
+timing of the ECO's layout meets the 3 ns bound of E1 with 143.2 ps to spare at SS in shift, its worst case. The
+scan shift simulation of E3 and the equivalence proof behind E5 ran on the ECO's netlist and pass. E2's window and
+the sub-cycle timing of E1 were not simulated.

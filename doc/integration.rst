@@ -12,6 +12,10 @@ Unless a figure names another run, the layout figures below come from the full s
 "Hand-off views"). The release's clean-clone run of 7b62905 rebuilt the same layout and views and gave the same
 figures (run record "Release 1.0").
 
+The block is now delivered with functional ECO 1, made on the routed database of release 1.0 (section Functional
+ECO 1 below). The ECO keeps the outline, pins, pin order, placement and clock tree of release 1.0, so the figures of
+the outline, pins and clocks hold for it unchanged, and those of the scan section but for chain 7's two new flops.
+
 Outline and pins
 ----------------
 
@@ -85,14 +89,14 @@ Item                             ``rst_core_n`` alone                           
 ================================ =================================================== ==============================
 ``s_axis_tready``,               low at once, ready held low through the table       not affected
 ``m_axis_tvalid``                sweep of about 260 cycles after release
-``reg_ack``                      not gated, and a pending request waits until the    low at once, and low
-                                 release                                             through the reset
+``reg_ack``                      low at once (from ECO 1), and a pending request     low at once, and low
+                                 waits until the release                             through the reset
 batches and streams              every batch in flight is dropped, and a streaming   not affected
                                  batch ends without ``m_axis_tlast``
 registers                        reset values                                        not affected
-register request in progress     served after the release                            dropped without
-                                                                                     ``reg_ack``; held high
-                                                                                     through the reset, it is
+register request in progress     served after the release, and again if its access   dropped without
+                                 was done but its ``reg_ack`` not yet sampled (from  ``reg_ack``; held high
+                                 ECO 1)                                              through the reset, it is
                                                                                      served again once
 ================================ =================================================== ==============================
 
@@ -189,8 +193,9 @@ the M9 straps comes on top.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/rosetown_ecr/views`` in about a
-minute on four threads, and ``make views-check`` reads them back in about 10 s. The views are not committed. Each
+``make views`` builds the hand-off views from the ECO's routed database into ``build/eco1/views`` in about a minute
+on four threads, and ``make views-check`` reads them back in about 10 s. ``make views-release`` and ``make
+views-check-release`` do the same for release 1.0's database. The views are not committed. Each
 model is written in a session of its own, with one corner's libraries loaded, because a session with several corners
 gives the fast view slow delays.
 
@@ -223,6 +228,30 @@ The views' timing rests on the router's extraction, which gives +36.1 ps of setu
 extraction gives +52.8 ps. Paths through the SRAMs rest on their typical-only timing views with a 10% derate, so
 those arcs are estimates.
 
+Functional ECO 1
+----------------
+
+The ECO makes ``reg_ack`` fall at once with ``rst_core_n`` and carries out again an access whose acknowledge a core
+reset may have undone (Rosetown-ECR interface, section Resets). It was made on the routed database of release 1.0
+by a script, and adds twelve cells and removes one next to the register port, near the west edge. Nothing else in
+the layout moved.
+
+=================================== ================================================================================
+Item                                What changed at the boundary
+=================================== ================================================================================
+ports, pins, pin order, outline     nothing
+``reg_ack``                         a new arc from ``rst_core_n``, bounded to 3 ns with the output's 2.5 ns budget
+                                    (0.5 ns inside), and the core reset's new effect above
+registers                           none added or moved, and their reset values are those of release 1.0
+constraints                         one line: the bound from ``rst_core_n`` to ``reg_ack``
+scan                                the same eight chains, with two new flops at the end of chain 7 (82 flops).
+                                    ``reg_ack`` now also falls when ``rst_core_n`` is pulsed in ``scan_mode``, so scan
+                                    patterns must be generated on the ECO's netlist
+views                               ``make views`` builds them from the ECO's database into ``build/eco1/views``.
+                                    Release 1.0's are still built by ``make views-release`` into
+                                    ``build/rosetown_ecr/views``
+=================================== ================================================================================
+
 Known behaviours
 ----------------
 
@@ -230,8 +259,10 @@ Known behaviours
   must not assume a ready latency. The output skid buffer lets the sink lower ``m_axis_tready`` on any edge.
 * After a core reset ``s_axis_tready`` stays low for about 260 cycles while the token table is swept, and
   STATUS.SWEEP reads 1 meanwhile.
-* A register write acknowledged before a core reset ends, or up to three ``clk_reg`` cycles (15 ns) after, may have
-  been undone by it, so the configuration must be written again after a core reset.
+* From functional ECO 1, an access that ``reg_ack`` confirms took effect after every core reset that began at least
+  3 ns before the ``clk_reg`` edge at which ``reg_ack`` is sampled. Release 1.0 could confirm a write that a core
+  reset then undid, up to three ``clk_reg`` cycles (15 ns) after the reset ended. Configuration written before a
+  core reset must still be written again after it.
 * STATUS.OUTPUT stays 1 for a few hundred cycles after a short batch, while the offset pass covers all eight slices.
 * ``m_axis_tdata`` bits 110 to 127 are always 0, ``reg_addr[1:0]`` is not read, and ``scan_out`` is 0 in functional
   mode.

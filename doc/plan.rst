@@ -685,7 +685,7 @@ Function                                          Cell                      Coun
 ``u_core_reset_reg`` stages                       ``DFFASRHQNx1``           2
 second stage's input                              ``INVx1``                 1
 ``rst_core_reg``, the pin in ``scan_mode``        ``OA222x2``               1
-``core_seen_q`` and ``ack_prev_q``                ``DFFHQNx1``              2
+``core_seen_q`` and ``ack_prev_q``                ``SDFHx1``                2
 ``ack_pulse_q`` for ``ack_prev_q``                ``INVx1``                 1
 synchronized acknowledge held back                ``AND2x2``                1
 the same, inverted, for ``xfer_req``'s clear      ``NAND2x1``               1
@@ -702,18 +702,18 @@ repair may buffer each of these five, one buffer each at most. The first stage's
 paths from ``rst_core_n`` have no hold check. The sign-off targets of the ECO are therefore at most 17 cells added,
 1 removed and none moved.
 
-Nets are counted the same way. The eleven new cells other than the NOR drive eleven new nets. Fourteen released
+Nets are counted the same way. The eleven new cells other than the NOR drive eleven new nets. Sixteen released
 nets gain or lose a pin: ``rst_core_n`` after its input buffer, the tie-high net, up to four ``clk_reg`` leaf nets,
 inverted ``scan_mode``, inverted ``rst_core_n``, the synchronized acknowledge and its inverse, inverted ``armed_q``,
-inverted ``ack_pulse_q``, the register-port reset and ``reg_ack``. Each hold buffer adds one net. The target is at
-most 30 nets rerouted.
+inverted ``ack_pulse_q``, the register-port reset, ``reg_ack``, and chain 7's last link and scan enable. Each hold
+buffer adds one net. The target is at most 32 nets rerouted.
 
-Release 1.0 has no spare cells, so the change can't be made in metal alone. No new flop joins a scan chain.
-``u_core_reset_reg``'s stages are reset flops like those of the other two synchronizers. ``core_seen_q`` and
-``ack_prev_q`` are plain flops that stay out of chain 7, because stitching them in would reorder the released chain
-and its placement. The logic behind them (the held-back acknowledge and the withdrawal) is therefore not reached by
-scan, and ``reg_ack`` now also falls when ``rst_core_n`` is pulsed in ``scan_mode``. Scan patterns for the block
-must be generated on the ECO's netlist.
+Release 1.0 has no spare cells, so the change can't be made in metal alone. ``u_core_reset_reg``'s stages are reset
+flops without scan, like those of the other two synchronizers. ``core_seen_q`` and ``ack_prev_q`` are scan flops,
+as every other flop is, and join the end of chain 7, between its last flop and its ``scan_out`` gate. That keeps the
+plan's rule that only the reset synchronizers stay out of the chains, leaves the released part of the chain in its
+order, and costs one rewired link. Chain 7 grows from 80 to 82 flops, and ``reg_ack`` now also falls when
+``rst_core_n`` is pulsed in ``scan_mode``, so scan patterns for the block must be generated on the ECO's netlist.
 
 Estimates
 ---------

@@ -13,3 +13,17 @@ rosetown_ecr,setup_slack_ns,0.052755
 rosetown_ecr,synth_cells,56682
 rosetown_ecr,timed_endpoints,67068
 rosetown_ecr,wire_length_um,562638
+rosetown_ecr_eco1,bench_batch_cycles,9222
+rosetown_ecr_eco1,cell_area_um2,11158.9
+rosetown_ecr_eco1,core_area_um2,42560.9
+rosetown_ecr_eco1,die_area_um2,43481.6
+rosetown_ecr_eco1,excepted_endpoints,4376
+rosetown_ecr_eco1,exceptions,14
+rosetown_ecr_eco1,hold_slack_ns,0.008399
+rosetown_ecr_eco1,max_delays_ns,19.176
+rosetown_ecr_eco1,period_ns,1.176
+rosetown_ecr_eco1,power_mw,78.5219
+rosetown_ecr_eco1,setup_slack_ns,0.052755
+rosetown_ecr_eco1,synth_cells,56716
+rosetown_ecr_eco1,timed_endpoints,67083
+rosetown_ecr_eco1,wire_length_um,562734
