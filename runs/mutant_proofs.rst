@@ -156,6 +156,20 @@ Every figure of its report equals that of the release 1.0 runs (setup WNS func S
 mutants 83.333% and 75%, IR 0.718%, power 78.52 mW), so no README figure changed. Every own check passed, the
 premise checks among them (12 of 12 runs, with the listed miss), and each failing case failed.
 
+Run again with the command as now installed
+-------------------------------------------
+
+The machine's notes asked for every ``tool:`` row to be tried again, so the mutant check of release 1.0's
+configuration ran once more with signoff 1.6d, at patience 3, on the same design and build
+(``signoff run signoff/rosetown_ecr.toml --only mutants --out build/signoff/mut_retry -j 6``, 451 s). The result is
+the same: 25 of 30 (83.3%) and 15 of 20 in the control draw, the same five survivors, 51 proof commands under
+``prlimit --cpu=20`` and 12 under ``--cpu=30``, empty proof logs for 2, 8, 13, 16 and 30, and analysis 13 again ending
+with its miter asserted in frame 0 (0.30 s). The row stays a ``tool:`` row.
+
+Functional ECO 1's configuration draws its own sample from the patched RTL. There 26 of 30 were caught (86.7%),
+and the survivors were 3 (bank 7's end mark stuck at 1, the same change as 2 here), 13, 16 and 30, so the ECO's
+check passes on its draw and not through a new test (run record "Functional ECO 1").
+
 What this does not show
 -----------------------
 
