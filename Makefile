@@ -359,7 +359,7 @@ OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-signoff: $(OUT)/final.gds $(ECO1)/final.gds $(ECO1)/synth.v
+signoff: $(OUT)/final.gds eco1
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
