@@ -46,6 +46,8 @@ ECO 1, 12 cells, f837cbb  sign-off  +52.8 ps         0                +8.4 ps   
                                                                       (worst)
 ECO 1, chain 7 at 82,     sign-off  +52.8 ps         0                +8.4 / +8.4 ps none     0       42,561 (8,949)
 bea2e47
+clean clone for release   sign-off  +52.8 ps         0                +8.4 / +8.4 ps none     0       42,561 (8,949)
+1.1, bcaf20f (ECO)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -55,7 +57,8 @@ third (run record "Outline at 52%"). The a8af8d7 run failed on an open clock pin
 and the runs of 9d2b576 and 003e282 were stopped once their IR drop had failed (2.63% and 2.61% on VSS), with every
 timing check passed. The three rows from 51b64a9 to 63c03fa are the same layout, the second rebuilt from a clean clone for the release (run record "Release 1.0") and the third rebuilt on a new machine after the mutant row became a ``tool:`` row (run record "Mutant proofs and patience"); the README's figures equal all three. The ECO 1 rows are functional ECO 1 on the layout of 51b64a9 (run record "Functional ECO 1"). The first was
 stopped at its equivalence failure, the second passed sign-off's logic, timing, layout and deck checks but failed
-the own checks on its two flops without scan, and the third gave SIGNOFF PASS. Its worst shift setup, +142.0 ps, is
+the own checks on its two flops without scan, and the third gave SIGNOFF PASS, as did the clean clone of bcaf20f that rebuilt it with release 1.0 for release 1.1
+(run record "Release 1.1"). Its worst shift setup, +142.0 ps, is
 the new bound from ``rst_core_n`` to ``reg_ack``. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
@@ -81,3 +84,4 @@ Records
 * "Mutant proofs and patience": why the command's proofs leave the five survivors undecided at any patience, and the
   premise check that stands in.
 * "Functional ECO 1": the bench sweep failing on 1.0, the ECO's equivalence miss and scan fix, and its sign-off.
+* "Release 1.1": the clean-clone sign-off run of both configurations, the ECO's release run and CI.
