@@ -31,9 +31,9 @@ First ECO: equivalence fails
 ----------------------------
 
 The first version of the script added the eleven cells that the plan then listed. It placed and routed them cleanly,
-but the project's equivalence check of the ECO's netlist with the patched RTL failed::
+but the project's equivalence check of the ECO's netlist with the patched RTL failed, first on ``reg_ack`` (the
+tool's own lines are in ``tools/log_excerpts.rst``)::
 
-  [eqcheck] Found difference for PO: reg_ack (index 0)
   equivalence: FAIL, not equivalent
 
 and sign-off's ``equiv`` named the register::
