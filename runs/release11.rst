@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 is release 1.0 with functional ECO 1. Its runs were made on bcaf20f, whose RTL, patches, bench,
 constraints, flow, ECO script and sign-off configurations are those that the tag ``v1.1`` carries. The commits from
-bcaf20f to the tag change only ``README.rst``, files in ``runs/`` and ``tools/log_excerpts.rst``.
+bcaf20f to the tag change only ``README.rst``, files in ``runs/`` and ``tools/log_excerpts.rst``. The tag names
+commit c6c77c2.
 
 Clean clone, ``make signoff``
 -----------------------------
