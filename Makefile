@@ -389,3 +389,6 @@ clean:
 
 # Functional ECO 1 on the released database
 include eco/eco1.mk
+
+# The 1.0 GHz grade, implemented anew in the same outline and pins
+include grade/grade.mk
