@@ -348,26 +348,49 @@ SIGNOFF_JOBS ?= 8
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the routed design: the layout to GDS, every check of the sign-off command in both modes at
-# every corner, and the project's own checks on the final netlist and database, each also shown failing once. Then
-# the same for functional ECO 1 on that database. Every own check runs, and the target fails if any of them failed.
+# Full sign-off of the three configurations: release 1.0's routed design, functional ECO 1 on its database and the
+# 1.0 GHz grade. The three layouts are built first. The three sign-off runs then go side by side, with
+# SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each configuration follow, one configuration at a
+# time, since their bad inputs share folders. Every run and check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
 	survivor-props
 OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
 	survivor-props-fails
+SIGNOFF_SPLIT_JOBS ?= 5
+SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade
+
+.PHONY: $(SIGNOFF_RUNS)
 
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-signoff: $(OUT)/final.gds eco1
+signoff: $(OUT)/final.gds eco1 grade
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) -k -j 3 --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
 	$(MAKE) layout-checks 2>&1 | tee build/signoff/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) grade-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
+
+# One configuration's sign-off run, its log shown once it has ended
+signoff-run-release: $(OUT)/final.gds
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1; \
+	status=$$?; cat build/signoff/full.log; exit $$status
+
+signoff-run-eco1: eco1
+	@mkdir -p build/signoff
+	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
+	status=$$?; cat build/signoff/eco1.log; exit $$status
+
+signoff-run-grade: grade
+	@mkdir -p build/signoff
+	signoff run $(GRADE_CONFIG) --out build/signoff/grade -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/grade.log 2>&1; \
+	status=$$?; cat build/signoff/grade.log; exit $$status
 
 # Approved list on the final netlist and database
 check-final-cells: $(OUT)/final.odb $(LIB)/approved_cells.txt
@@ -377,12 +400,22 @@ check-final-cells: $(OUT)/final.odb $(LIB)/approved_cells.txt
 check-floorplan-final: $(OUT)/final.odb
 	env CHECK_DB=$(OUT)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-# The test command: everything CI runs on a landing
-ci:
-	$(MAKE) function
-	$(MAKE) survivor-props survivor-props-fails
-	$(MAKE) eco1-function eco1-bench-fails
-	$(MAKE) ci-flow
+# The test command: everything CI runs on a landing, in two lanes side by side once the restricted views are built:
+# the function checks of release 1.0 and functional ECO 1 on six sign-off jobs, and the flow through global
+# placement of release 1.0 and then the 1.0 GHz grade's checks on eight threads. Within a lane the steps run one after
+# another, and each lane's output is shown whole when it ends.
+.PHONY: ci-function-lane ci-flow-lane
+ci: lib
+	$(MAKE) -k -j 2 -Otarget --no-print-directory ci-function-lane ci-flow-lane SIGNOFF_JOBS=6
+
+ci-function-lane:
+	$(MAKE) -j 1 --no-print-directory function
+	$(MAKE) -j 1 --no-print-directory survivor-props survivor-props-fails
+	$(MAKE) -j 1 --no-print-directory eco1-function eco1-bench-fails
+
+ci-flow-lane:
+	$(MAKE) -j 1 --no-print-directory ci-flow
+	$(MAKE) -j 1 --no-print-directory grade-ci
 
 clean:
 	rm -rf $(OUT)

@@ -715,6 +715,143 @@ plan's rule that only the reset synchronizers stay out of the chains, leaves the
 order, and costs one rewired link. Chain 7 grows from 80 to 82 flops, and ``reg_ack`` now also falls when
 ``rst_core_n`` is pulsed in ``scan_mode``, so scan patterns for the block must be generated on the ECO's netlist.
 
+1.0 GHz grade
+-------------
+
+The accelerator's next memory grade runs its pins at 8.0 Gb/s, so this grade's core clock is one eighth of that,
+1.0 GHz. The grade takes the 850 MHz block's place in the chip: the same outline (die at most 43,800 um2), the same
+pins in the same places and order, the register port at 200 MHz and scan shift at 100 MHz. Its design is the
+delivered one, release 1.0's RTL with functional ECO 1's patches, implemented anew from synthesis at 1.0 ns. The
+grade's changes are patches in ``grade/``, which ``make grade-src`` applies after ECO 1's to a copy in
+``build/grade/src``. ``make grade`` then runs the flow's own rules in that copy, with ``build/grade`` as the build
+folder, so the 850 MHz layouts stay as they were and still rebuild to their recorded DEFs.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+The flow takes the period from the constraints: synthesis, every repair step and sign-off read it from the grade's
+copy of ``clocks.sdc``. The abutting neighbour keeps its share of the cycle, 45% on scores and 40% on lists.
+
+=================================== ===================== =====================
+Item                                850 MHz               1.0 GHz grade
+=================================== ===================== =====================
+``clk_core`` period                 1,176 ps              1,000 ps
+setup and hold uncertainty, OCV     35 ps, 8 ps, 5%       the same
+stream inputs: outside, left inside 530 ps, 611 ps        450 ps, 515 ps
+stream outputs: outside, inside     470 ps, 671 ps        400 ps, 565 ps
+register port, ``clk_reg``          2.5 ns each way, 5 ns the same
+scan shift, both clocks             10 ns                 the same
+bounds of one core period           1,176 ps              1,000 ps
+(``rst_core_n``, ``clk_reg`` to
+``clk_core``)
+``rst_core_n`` to ``reg_ack``       3 ns                  the same
+=================================== ===================== =====================
+
+SRAM views at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The three SRAM views are typical only and flat in slew and load. Their figures don't depend on the period:
+
+================================= =================== ================== ====================
+Figure                            ``fakeram7_128x64`` ``fakeram_256x64`` ``fakeram7_2048x39``
+================================= =================== ================== ====================
+clock to read data                218 ps              218 ps             218 ps
+the same with the 10% late derate 240 ps              240 ps             240 ps
+setup, every input                50 ps               50 ps              50 ps
+hold, every input                 50 ps               50 ps              50 ps
+================================= =================== ================== ====================
+
+Sign-off applies the derate to the read delay and takes the setup as the view gives it. A path from one macro's
+clock to another macro's input therefore has 1,000 - 240 - 50 - 35 = 675 ps for its logic and wires, less any
+clock skew between the two macros, against 851 ps at 850 MHz. A path from a macro to a register has about 705 ps.
+
+One cycle in each unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these must fit in one cycle; none of them can take a second one without changing the cycle budgets below
+(the sift-down step in one cycle, a score in its bank queue within 5 cycles, queue fill at the ready pin within 4).
+The figures are the worst path of each at SS, func, on sign-off's extraction, from the run records "1.0 GHz
+baseline" (release 1.1's database against the grade's constraints) and "1.0 GHz grade" (the grade's final layout).
+The data path runs from the launching clock pin to the capturing pin.
+
+========================================== ====================== ======================
+One-cycle path                             Release 1.1 at 1.0 GHz The grade
+                                           (slack, data path,     (slack, data path,
+                                           cells)                 cells)
+========================================== ====================== ======================
+sift-down level step: heap macro read to   -130.2 ps, 864 ps, 24  +32.3 ps, 686 ps, 25
+the next address or engine register
+queue read into the heap macro address     -123.9 ps, 938 ps, 29  +46.0 ps, 770 ps, 28
+inversion engine's offset pass             -77.8 ps, 914 ps, 18   +107.2 ps, 763 ps, 15
+crossbar, out to the bank queues           +7.4 ps, 811 ps, 19    +118.9 ps, 551 ps, 13
+crossbar, in from the ingress              +300.8 ps, 475 ps, 7   +425.6 ps, 375 ps, 7
+queue room to the ingress, room to the     +612.1 ps and          +608.4 ps and
+ready register                             +635.1 ps              +729.5 ps
+ready register to ``s_axis_tready``        +273.4 ps, 162 ps, 5   +309.6 ps, 85 ps, 3
+========================================== ====================== ======================
+
+The sift-down step's own budget at 850 MHz (section Loop budgets) put the loop at 830 ps of 1,176; the release's
+layout measures its worst step at 864 ps of logic after the 240 ps read. The queue fill reaches ``s_axis_tready``
+through three registers (``room_q``, ``room_all_q``, ``ready_q``), so it has a cycle at each step and wide margins.
+
+Path classes and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline (run record "1.0 GHz baseline") fails at SS in func mode only, by 123.2 ps on sign-off's figures, with
+2,370 endpoints failing. Its classes all have one shape: 17 to 27 logic cells inside one unit, about 35 ps a cell,
+mostly LVT and RVT, with short wires. The layout's SLVT share is 2.4%, against a cap of 32%. No port path, reset or
+enable fan-out, crossbar or streamer path fails, and hold is met at every corner with the 850 MHz margins.
+
+================================================ ==========================================================
+Class (failing endpoints, WNS)                   Fix and reason
+================================================ ==========================================================
+bank: heap macro to sift engine, queue and the   Synthesis at 1.0 ns and the flow's repair at that period,
+other macro's address (856, -130.2 ps), the      which size these cells and take SLVT where the slack asks
+sift-down level step                             for it. The read is fixed at 240 ps, so only the 24 cells
+                                                 behind it can give time. The two macros of each bank
+                                                 already face each other across the sift logic, so
+                                                 placement has little wire to take out.
+bank: queue to sift engine and heap macro        The same. Its worst paths pass the queue's row-select
+address (906, -124.3 ps)                         registers, whose nets reach 11 to 35 loads; the repair
+                                                 buffers and sizes them at the new target.
+bank: sift engine, engine to queue and macro,    The same: logic depth in one bank.
+queue internal (654, -121.0 ps)
+inversion: offset pass, clock-gate enables,      The same. The enables are ordinary setup paths into the
+macro data and read (98, -77.8 ps)               inversion engine's clock gates.
+ingress (4, -77.8 ps)                            The same.
+================================================ ==========================================================
+
+The physical means come first, as the reasons above weigh them:
+
+* Threshold voltage: the repair's own swaps, within the 32% cap. At 2.4% the layout has 29.6 points of room, and
+  an SLVT cell is the fastest of its size.
+* Sizing: the repair's, at the 1.0 ns target.
+* Placement density and regions: unchanged (0.65 and none). The failing paths lie inside one unit each, with short
+  wires, so a region along the data flow would move little time.
+* Macro placement: unchanged. The outline, pins and pin order are fixed, and each bank's macros already face each
+  other across its logic.
+* Clock-tree skew toward the late endpoints: not used. The failing classes start and end in the same bank's tree,
+  so borrowing for one stage would take it from the next stage of the same loop.
+* RTL: none, unless a class stays short after the above. The cycle budgets leave no stage to add in the sift-down
+  loop.
+
+The only setting that the grade changes in the flow is the core, fixed at release 1.0's 260.982 x 163.080 um (die
+263.142 x 165.240 um, 43,481.6 um2), since the floorplan would otherwise size the core from the synthesized area.
+The period and the port budgets reach synthesis and every repair step through the constraints.
+
+Attempts
+~~~~~~~~
+
+Each attempt is judged at placement and global route, and routed only when timing is nearly met there. Up to three
+attempts, each from the paths of the last, may be made; a miss after three stays in ``signoff/pending`` with the best
+WNS and the highest clock that closed.
+
+Attempt 1 is the plan above: synthesis at 1.0 ns, the flow unchanged but for the fixed core (commits c654993 and
+later). Synthesis reported -139.8 ps before placement, on an unbuffered net of 97 loads that repair mends. Placement
+read +39.7 ps (ideal clocks), the clock-tree stage +33.7 ps and global route +26.5 ps with no overflow left, so the
+layout was routed. The figures of the routed layout are in the run record "1.0 GHz grade". It met, so no second
+attempt was made.
+
 Estimates
 ---------
 

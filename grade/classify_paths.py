@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Groups the failing setup endpoints that grade/baseline_timing.tcl lists into path classes by unit and kind.
 
-Usage: classify_paths.py REPORT.tsv [REPORT.tsv ...]
+Usage: classify_paths.py [--named] REPORT.tsv [REPORT.tsv ...]
 
 For each report it prints the corner's WNS and TNS, then one row for each class: the number of failing endpoints,
 the worst and total slack, the median number of logic cells, how many of its paths pass a net of fan-out 32 or more
 (fo32), and the worst endpoint with its startpoint. A line that
-does not parse stops it with an error.
+does not parse stops it with an error. Endpoints with positive slack (listed with BASE_SLACK_MAX) are left out of the
+classes. With --named it prints instead the worst listed path of each of the plan's one-cycle paths.
 """
 import re
 import statistics
@@ -18,6 +19,18 @@ MACRO_ADDRESS = re.compile(r"/(addr_in\[\d+\]|ce_in|we_in)$")
 MACRO_DATA = re.compile(r"/(wd_in|w_mask_in)\[\d+\]$")
 REGISTER_OUT = re.compile(r"/(Q|QN|CLK)$")
 FANOUT = 32
+
+# The plan's one-cycle paths, by startpoint and endpoint (section "1.0 GHz grade" of the plan)
+NAMED = [
+    ("sift-down level step, heap macro read to the bank's next address or engine register",
+     r"^g_bank\[\d+\]\.u_bank\.u_(even|odd)\.u_macro/rd_out", r"^g_bank\[\d+\]\.u_bank\."),
+    ("queue read into the heap macro address",
+     r"^g_bank\[\d+\]\.u_bank\.u_queue\.", r"^g_bank\[\d+\]\.u_bank\.u_(even|odd)\.u_macro/(addr_in|ce_in|we_in)"),
+    ("inversion engine's offset pass (run offset)", r"^u_inversion\.run_offset", r"^u_inversion\."),
+    ("crossbar, into or out of its registers", r"^u_crossbar\.|^u_ingress\.", r"^u_crossbar\.|^g_bank\[\d+\]\.u_bank\.u_queue\."),
+    ("queue fill to the ready register and s_axis_tready",
+     r".", r"^u_ingress\.(room_all_q|ready_q)|^s_axis_tready$"),
+]
 
 
 def unit(name):
@@ -65,9 +78,10 @@ def classify(start, end, fanout):
     return where, kind
 
 
-def report(path):
+def report(path, named=False):
     header = {}
     classes = {}
+    worst_named = {}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             line = line.rstrip("\n")
@@ -84,6 +98,12 @@ def report(path):
                 raise ValueError(f"{path}:{number}: expected 8 fields: {line}")
             slack, start, end = float(fields[0]), fields[1], fields[2]
             cells, fanout = int(fields[5]), int(fields[6])
+            for name, start_pattern, end_pattern in NAMED:
+                if re.search(start_pattern, start) and re.search(end_pattern, end):
+                    if name not in worst_named or slack < worst_named[name][0]:
+                        worst_named[name] = (slack, start, end, float(fields[7]), cells)
+            if not fields[0].startswith("-"):
+                continue
             key = classify(start, end, fanout)
             entry = classes.setdefault(key, {"count": 0, "tns": 0.0, "worst": None, "cells": [], "fanout": 0})
             entry["count"] += 1
@@ -96,6 +116,14 @@ def report(path):
         raise ValueError(f"{path}: no setup header")
     print(f"{path}: setup WNS {header['wns']} ps, TNS {header['tns']} ps, "
           f"{sum(entry['count'] for entry in classes.values())} failing endpoints")
+    if named:
+        for name, *_ in NAMED:
+            if name not in worst_named:
+                print(f"  {name}: no listed endpoint")
+                continue
+            slack, start, end, data, cells = worst_named[name]
+            print(f"  {name}: slack {slack:.1f} ps, data path {data:.1f} ps in {cells} cells, {start} -> {end}")
+        return
     rows = sorted(classes.items(), key=lambda item: item[1]["worst"][0])
     print(f"  {'unit':52s} {'kind':34s} {'ends':>5s} {'WNS ps':>8s} {'TNS ps':>10s} {'cells':>5s} {'fo32':>5s}  worst")
     for (where, kind), entry in rows:
@@ -105,10 +133,13 @@ def report(path):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    named = "--named" in arguments
+    arguments = [argument for argument in arguments if argument != "--named"]
+    if not arguments:
         sys.exit(__doc__)
-    for path in sys.argv[1:]:
-        report(path)
+    for path in arguments:
+        report(path, named)
 
 
 if __name__ == "__main__":

@@ -58,7 +58,7 @@ grade-baseline: grade-src eco1
 	cat $(GRADE_BASELINE)/signoff.log; \
 	for run in $(GRADE_BASELINE_RUNS); do \
 		mode=$${run%_*}; corner=$${run#*_}; \
-		( cd $(GRADE_SRC) && env BASE_DB=build/eco1/final.odb BASE_CORNER=$$corner SIGNOFF_MODE=$$mode \
+		( cd $(GRADE_SRC) && env BASE_DB=build/eco1/final.odb BASE_CORNER=$$corner SIGNOFF_MODE=$$mode BASE_NAMED=1 \
 			BASE_REPORT=$(GRADE_BASELINE)/$$run.tsv BASE_SPEF=build/signoff/grade_baseline/parasitics/$$corner.spef \
 			$(PNR_RUN) -log $(GRADE_BASELINE)/$$run.log grade/baseline_timing.tcl ) > $(GRADE_BASELINE)/$$run.out 2>&1 || status=1; \
 		grep "^Baseline" $(GRADE_BASELINE)/$$run.out || status=1; \
@@ -77,7 +77,7 @@ GRADE_EQUIV = $(GRADE)/final_equiv
 
 grade-checks: grade
 	status=0; \
-	$(GRADE_MAKE) -k $(GRADE_CHECKS) $(GRADE_CHECK_FAILS) || status=1; \
+	$(GRADE_MAKE) -k $(GRADE_CHECKS) $(GRADE_CHECK_FAILS) DB=$(GRADE)/final.odb NETLIST=$(GRADE)/final.v || status=1; \
 	$(MAKE) --no-print-directory grade-equiv || status=1; \
 	exit $$status
 
@@ -103,3 +103,25 @@ grade-signoff: grade
 	$(MAKE) --no-print-directory grade-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
+
+# Hand-off views of the grade (GDS, netlist, abstract LEF, Liberty for func at SS, TT and FF and shift at SS, SPEF,
+# SDC), each model in a session of its own, and their read-back, by the release's rules in the copy
+grade-views: grade
+	$(GRADE_MAKE) views-release
+
+grade-views-check: grade-views
+	$(GRADE_MAKE) views-check-release
+
+grade-picture: grade
+	$(GRADE_MAKE) picture
+
+# What CI runs of the grade on every landing: sign-off's lock, design and bench checks (the locked bench at 1.0 ns),
+# then the grade's synthesis, floorplan and global placement on eight threads and the early sign-off run on them
+.PHONY: grade-ci grade-early
+grade-ci: grade-src lib
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_ci -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory grade-early
+
+grade-early: grade-src lib
+	$(GRADE_MAKE) THREADS=8 $(GRADE)/3_2_global.odb
+	signoff run $(GRADE_CONFIG) --early $(GRADE)/3_2_global.def --out $(GRADE)/early -j $(SIGNOFF_JOBS)
