@@ -16,6 +16,9 @@ The block is now delivered with functional ECO 1, made on the routed database of
 ECO 1 below). The ECO keeps the outline, pins, pin order, placement and clock tree of release 1.0, so the figures of
 the outline, pins and clocks hold for it unchanged, and those of the scan section but for chain 7's two new flops.
 
+A 1.0 GHz grade of the same design, with its own layout in the same outline and pins, can take the 850 MHz block's
+place (section 1.0 GHz grade below). The sections before it describe the 850 MHz block.
+
 Outline and pins
 ----------------
 
@@ -251,6 +254,54 @@ views                               ``make views`` builds them from the ECO's da
                                     Release 1.0's are still built by ``make views-release`` into
                                     ``build/rosetown_ecr/views``
 =================================== ================================================================================
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade is the delivered design (release 1.0's RTL with functional ECO 1's patches) implemented anew at a
+1.0 ns core period for the accelerator's 8.0 Gb/s memory grade, to take the 850 MHz block's place in the chip. It
+has its own layout, with the same outline and the same pins in the same places and order: sign-off's ``frozen``
+check holds its ports, pins, pin order and outline to release 1.1's final DEF. ``make grade-views`` builds its views
+into ``build/grade/views`` and ``make grade-views-check`` reads them back. Its figures below come from those views
+and the grade's own checks (run record "1.0 GHz grade").
+
+=================================== ================================================================================
+Item                                What differs from the 850 MHz block at the boundary
+=================================== ================================================================================
+outline, pins, pin order            nothing
+``clk_core``                        1.0 ns; uncertainty, OCV and the register and shift clocks as before
+stream port budgets                 450 ps outside for scores and 400 ps for lists, the neighbour's 45% and 40% of
+                                    the cycle (530 ps and 470 ps at 850 MHz)
+other port budgets                  as before
+clock tree                          a new tree: ``clk_core`` at SS 311.3 to 365.0 ps late (mean 334.2 ps, skew
+                                    53.7 ps), at FF 186.0 to 217.0 ps; ``clk_reg`` at SS 71.5 to 73.5 ps
+registers, resets, behaviour        those of functional ECO 1
+scan                                eight chains of the same lengths as functional ECO 1's (2,254 to 2,260 flops on
+                                    ``clk_core``, 82 on ``clk_reg``), stitched anew, so patterns must be generated
+                                    on the grade's netlist
+views                               GDS, LEF, Liberty for ``func`` at SS, TT and FF and ``shift`` at SS, netlist,
+                                    SPEF and SDC, from the grade's own database; all 23 read-back checks pass
+=================================== ================================================================================
+
+The models' port figures, each the worst at the first point of its table (smallest slew and load), from
+``grade/port_timing.py`` on the views of functional ECO 1 and of the grade:
+
+============ ============= ================ ================ ================ ================
+Model        Ports         Setup, ECO 1 and Hold, ECO 1 and  Clock to output, Clock to output,
+                           grade            grade            least            most
+============ ============= ================ ================ ================ ================
+``func`` SS  streams       170.3, 92.3 ps   216.5, 229.8 ps  423.8, 437.2 ps  768.2, 664.8 ps
+``func`` SS  register port 296.7, 400.5 ps  9.6, 12.6 ps     180.9, 181.4 ps  305.8, 389.8 ps
+``func`` FF  streams       76.0, 26.9 ps    137.8, 145.4 ps  238.7, 247.6 ps  453.8, 388.7 ps
+``func`` FF  register port 134.5, 182.2 ps  14.0, 15.8 ps    95.4, 95.7 ps    156.1, 202.3 ps
+``shift`` SS scan          74.2, 91.8 ps    178.3, 188.2 ps  189.6, 185.6 ps  817.5, 777.8 ps
+============ ============= ================ ================ ================ ================
+
+The grade's stream inputs ask less setup and its stream outputs come out earlier, as the shorter cycle needs; a top
+that times the grade should use its own models, since the stream figures moved by up to 103 ps. The register port,
+whose budget did not change, asks up to 104 ps more setup at SS, well inside its 2.35 ns. Hold at the stream inputs
+rose by 13.3 ps at SS and 7.6 ps at FF. The SS model's hold on ``m_axis_tready`` equals the grade's own path
+(229.8 ps), so the read-back miss of the 850 MHz views does not appear here.
 
 Known behaviours
 ----------------
