@@ -211,8 +211,9 @@ VIEW_SHIFT_CORNERS = SS
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-# The views of the current design are those of functional ECO 1. Release 1.0's are still built by views-release.
-views: eco1-views
+# The views of the delivered designs: functional ECO 1 at 850 MHz and the 1.0 GHz grade. Release 1.0's are still
+# built by views-release.
+views: eco1-views grade-views
 
 views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
@@ -250,8 +251,12 @@ CHECK_VIEWS = mkdir -p $(1)/views_check; \
 	exit $$status
 
 .PHONY: views-check views-check-release views-release
-views-check: eco1-views flow/views_check.tcl
-	$(call CHECK_VIEWS,$(ECO1))
+# Both deliveries' views are read back, each in full, and the target fails if either failed
+views-check: eco1-views grade-views flow/views_check.tcl
+	status=0; \
+	echo "Views of functional ECO 1:"; ( $(call CHECK_VIEWS,$(ECO1)) ) || status=1; \
+	echo "Views of the 1.0 GHz grade:"; $(MAKE) --no-print-directory grade-views-check || status=1; \
+	exit $$status
 
 views-check-release: views-release flow/views_check.tcl
 	$(call CHECK_VIEWS,$(OUT))
