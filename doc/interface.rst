@@ -12,7 +12,7 @@ Ports
 =================== ===== ===== ========== ===============================================================
 Port                Dir   Width Clock      Description
 =================== ===== ===== ========== ===============================================================
-``clk_core``        in    1                core clock, 850 MHz (1.176 ns)
+``clk_core``        in    1                core clock, 850 MHz (1.176 ns); 1.0 GHz in the 1.0 GHz grade
 ``clk_reg``         in    1                register port clock, 200 MHz (5.0 ns), asynchronous to ``clk_core``
 ``rst_core_n``      in    1     async      core reset, active low
 ``rst_reg_n``       in    1     async      register port reset, active low

@@ -48,6 +48,11 @@ ECO 1, chain 7 at 82,     sign-off  +52.8 ps         0                +8.4 / +8.
 bea2e47
 clean clone for release   sign-off  +52.8 ps         0                +8.4 / +8.4 ps none     0       42,561 (8,949)
 1.1, bcaf20f (ECO)
+1.0 GHz baseline:         sign-off  -123.2 ps        -79.77 ns        +8.4 / +8.4 ps not run  not run 42,561 (8,949)
+release 1.1's layout at   (timing
+1.0 ns, 5d10ef7           only)
+1.0 GHz grade, attempt 1, sign-off  +39.9 ps         0                +6.6 / +6.6 ps none     0       42,561 (9,030)
+c654993
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -59,7 +64,10 @@ timing check passed. The three rows from 51b64a9 to 63c03fa are the same layout,
 stopped at its equivalence failure, the second passed sign-off's logic, timing, layout and deck checks but failed
 the own checks on its two flops without scan, and the third gave SIGNOFF PASS, as did the clean clone of bcaf20f that rebuilt it with release 1.0 for release 1.1
 (run record "Release 1.1"). Its worst shift setup, +142.0 ps, is
-the new bound from ``rst_core_n`` to ``reg_ack``. The turned-macro runs
+the new bound from ``rst_core_n`` to ``reg_ack``. The 1.0 GHz rows are timed at a 1.0 ns core period: the baseline
+is release 1.1's routed database against the grade's constraints (run record "1.0 GHz baseline"), and the grade's
+attempt 1 is the design laid out anew from synthesis at 1.0 ns, whose sign-off fails only its mutant score, listed
+(run record "1.0 GHz grade"). The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
@@ -85,3 +93,6 @@ Records
   premise check that stands in.
 * "Functional ECO 1": the bench sweep failing on 1.0, the ECO's equivalence miss and scan fix, and its sign-off.
 * "Release 1.1": the clean-clone sign-off run of both configurations, the ECO's release run and CI.
+* "1.0 GHz baseline": release 1.1's database timed against the grade's constraints, and its path classes.
+* "1.0 GHz grade": the grade's attempt, its sign-off, mutants, own checks, one-cycle paths and views.
+* "Release 1.2": the clean-clone sign-off run of all three configurations, the grade's release run and CI.
