@@ -354,14 +354,16 @@ function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Full sign-off of the three configurations: release 1.0's routed design, functional ECO 1 on its database and the
-# 1.0 GHz grade. The three layouts are built first. The three sign-off runs then go side by side, with
+# 1.0 GHz grade. The three layouts are built first. The sign-off runs then go SIGNOFF_PARALLEL at a time, with
 # SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each configuration follow, one configuration at a
 # time, since their bad inputs share folders. Every run and check runs, and the target fails if any of them failed.
+# A sign-off run's own process grew to 8 to 13 GB here, so three side by side need about 40 GB with their tools.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
 	survivor-props
 OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
 	survivor-props-fails
-SIGNOFF_SPLIT_JOBS ?= 5
+SIGNOFF_SPLIT_JOBS ?= 7
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade
 
 .PHONY: $(SIGNOFF_RUNS)
@@ -372,7 +374,7 @@ layout-checks: $(OUT)/final.gds
 signoff: $(OUT)/final.gds eco1 grade
 	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k -j 3 --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
 	$(MAKE) layout-checks 2>&1 | tee build/signoff/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
