@@ -410,7 +410,7 @@ check-floorplan-final: $(OUT)/final.odb
 # The test command: everything CI runs on a landing, in two lanes side by side once the restricted views are built:
 # the function checks of release 1.0 and functional ECO 1 on six sign-off jobs, and the flow through global
 # placement of release 1.0 and then the 1.0 GHz grade's checks on eight threads. Within a lane the steps run one after
-# another, and each lane's output is shown whole when it ends.
+# another, and each step's output is shown together when that step ends.
 .PHONY: ci-function-lane ci-flow-lane
 ci: lib
 	$(MAKE) -k -j 2 -Otarget --no-print-directory ci-function-lane ci-flow-lane SIGNOFF_JOBS=6

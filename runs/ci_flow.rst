@@ -1,21 +1,39 @@
 CI flow
 =======
 
-``.ci/run`` installs what is missing of make, Tcl, Python and coreutils, checks that the sign-off command and
-Verilator are there, and calls ``make ci``. That runs, on eight threads:
+``.ci/run`` installs what is missing of make, Tcl, Python, coreutils and patch, checks that the sign-off command and
+Verilator are there, and calls ``make ci``. That builds the restricted views and then runs two lanes side by side,
+each step of a lane after the one before:
 
-* ``make function``: sign-off's lock, design, bench, coverage and mutant checks;
-* ``make survivor-props survivor-props-fails``: the premise checks for the surviving mutants in the bench's twelve
-  runs, and their failing cases (run record "Mutant proofs and patience");
-* ``make ci-flow``: the restricted views, synthesis, the floorplan with the power grid and scan swap, stitching,
-  global placement, the approved-list check of every netlist and layout, the constraint check of both modes,
-  equivalence of the global placement netlist with the RTL, the early sign-off run on its DEF and the floorplan
-  check, with the failing cases of the approved-list, constraint, supply and floorplan checks.
+* the function lane, on six sign-off jobs: ``make function`` (sign-off's lock, design, bench, coverage and mutant
+  checks of release 1.0), ``make survivor-props survivor-props-fails`` (the premise checks for the surviving mutants
+  and their failing cases, run record "Mutant proofs and patience"), and ``make eco1-function eco1-bench-fails``
+  (the same sign-off checks of functional ECO 1's patched design, and its bench sweep failing on release 1.0's RTL);
+* the flow lane, on eight threads: ``make ci-flow`` (release 1.0's restricted views, synthesis, floorplan with the
+  power grid and scan swap, stitching, global placement, the approved-list check of every netlist and layout, the
+  constraint check of both modes, equivalence of the global placement netlist with the RTL, the early sign-off run
+  and the floorplan check, with the failing cases of the approved-list, constraint, supply and floorplan checks),
+  then ``make grade-ci`` (the 1.0 GHz grade's lock, design and bench checks, the locked bench at 1.0 ns, its
+  synthesis, floorplan and global placement, and its early sign-off run).
 
-That is the list the specification gives for CI. Up to 689b13e CI also took the layout to GDS and ran the own checks
-on the final netlist and database with their failing cases, which took it to about 26 minutes against the aim of 20.
-Those now run with every ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input
-on every full run, though no longer on every landing.
+The rest of the layouts, the own checks on the final netlists and databases and their failing cases run with every
+``make signoff``, after the sign-off command, so each is still seen to fail on its bad input on every full run,
+though not on every landing.
+
+Two lanes with the 1.0 GHz grade, b81422d
+-----------------------------------------
+
+From a fresh clone with an empty home folder and an empty environment apart from ``PATH``::
+
+    git clone /work/main /var/cache/rosetown/ciclone
+    cd /var/cache/rosetown/ciclone
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 1,186 s (19.8 minutes), against the aim of 20, with the grade's ``--release`` sign-off run on four jobs
+sharing the machine for all of that time (run record "Release 1.2"). The function lane is the longer: its two sign-off
+runs took 527 s and 532 s to their mutant checks' ends. Before the lanes, the same checks one after another without the grade's took
+1,269 s on bcaf20f beside a full sign-off run (run record "Release 1.1"). Per-step times were not taken. Each
+step's output is shown together when the step ends, so the two lanes' steps alternate in CI's log.
 
 Clean clone on 23e6326, with the premise checks
 -----------------------------------------------
