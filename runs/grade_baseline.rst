@@ -12,8 +12,9 @@ Release 1.1's routed database (functional ECO 1 on release 1.0, final DEF sha256
 3. ``grade/classify_paths.py``, which groups the failing endpoints into path classes by unit and kind, and fails on a
    line that it can't parse (seen failing on a two-field line).
 
-The figures below are from that run on the checkout of 5d10ef7 plus the grade's later scripts, which leave these
-steps as they were.
+The figures below were first taken step by step on the checkout of 5d10ef7, and ``make grade-baseline`` on the
+checkout of b81422d gave the same figures (sign-off's verdict for this layout at 1.0 GHz is SIGNOFF FAIL on
+``slack``, as it must be).
 
 Slack by mode and corner
 ------------------------
