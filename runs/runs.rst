@@ -53,6 +53,8 @@ release 1.1's layout at   (timing
 1.0 ns, 5d10ef7           only)
 1.0 GHz grade, attempt 1, sign-off  +39.9 ps         0                +6.6 / +6.6 ps none     0       42,561 (9,030)
 c654993
+clean clone for release   sign-off  +39.9 ps         0                +6.6 / +6.6 ps none     0       42,561 (9,030)
+1.2, 5e4d9d9 (grade)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -67,7 +69,8 @@ the own checks on its two flops without scan, and the third gave SIGNOFF PASS, a
 the new bound from ``rst_core_n`` to ``reg_ack``. The 1.0 GHz rows are timed at a 1.0 ns core period: the baseline
 is release 1.1's routed database against the grade's constraints (run record "1.0 GHz baseline"), and the grade's
 attempt 1 is the design laid out anew from synthesis at 1.0 ns, whose sign-off fails only its mutant score, listed
-(run record "1.0 GHz grade"). The turned-macro runs
+(run record "1.0 GHz grade"). The clean clone of 5e4d9d9 rebuilt it, release 1.0 and ECO 1 with the same DEFs and
+figures (run record "Release 1.2"). The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
