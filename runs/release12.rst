@@ -4,7 +4,8 @@ Release 1.2
 Release 1.2 adds the 1.0 GHz grade (run record "1.0 GHz grade") to release 1.0 and functional ECO 1, which stay as
 they were. Its runs were made on 5e4d9d9, whose RTL, patches, bench, constraints, flow, scripts and sign-off
 configurations are those that the tag ``v1.2`` carries. The commits after 5e4d9d9 up to the tag change only the
-number of sign-off runs that ``make signoff`` starts at a time (b81422d, below), ``README.rst`` and files in
+number of sign-off runs that ``make signoff`` starts at a time (b81422d, below) and a comment on CI's output in the
+``Makefile``, one table row of ``doc/interface.rst`` (the grade's core clock), ``README.rst`` and files in
 ``runs/``. The tag names commit d70ee49.
 
 Clean clone, ``make signoff``
