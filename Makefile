@@ -432,3 +432,6 @@ include eco/eco1.mk
 
 # The 1.0 GHz grade, implemented anew in the same outline and pins
 include grade/grade.mk
+
+# Functional ECO 2 in metal alone on the grade's spare cells
+include eco/eco2.mk

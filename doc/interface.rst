@@ -94,10 +94,44 @@ Case                                        Outcome
                                             to 31 choose among tokens 0 to t-1. The next beat is beat 0 of
                                             token 0 of a new batch.
 beat 1 of token 1,023 without ``tlast``     STATUS.ERR_OVERLONG is set and the batch ends there (N = 1,024).
-                                            The next beat is beat 0 of token 0 of a new batch.
+(an overrun)                                What follows differs by revision, in the table below.
 =========================================== ===================================================================
 
+=========================== ======================================== ==============================================
+After an overrun            Release 1.0, functional ECO 1            From functional ECO 2
+=========================== ======================================== ==============================================
+the next accepted beat      beat 0 of token 0 of a new batch, so     dropped, as is every accepted beat up to and
+                            the overrun's tail becomes batches       including the next beat with ``tlast`` (the
+                            that look like the sender's own          tail). The first beat accepted after that one
+                                                                     is beat 0 of token 0 of a new batch.
+=========================== ======================================== ==============================================
+
 A ``tlast`` on beat 0 of token 0 makes a batch of one token scored for experts 0 to 15.
+
+Overrun tail (from functional ECO 2)
+------------------------------------
+
+From functional ECO 2 (revision B of the 1.0 GHz grade, ID version 2) the design drops an overrun's tail, so that the
+batch after it starts in step with the sender:
+
+* The tail is every beat accepted after the overrun beat (beat 1 of token 1,023 without ``s_axis_tlast``), up to and
+  including the next accepted beat with ``s_axis_tlast``, of any length. Dropped beats are scored for no expert,
+  count no token, start no batch and set no error flag: a ``tlast`` on what would be beat 0 of a token ends the tail
+  and does not set ERR_TLAST_BEAT0, and a tail of 2,048 beats or more does not set ERR_OVERLONG again.
+* ``s_axis_tready`` follows the same rules during the tail as between batches: it is low from the edge after the
+  overrun beat until the overrun batch's heaps are free, while CONTROL.PAUSE is set, and whenever an insertion queue
+  is nearly full. A tail is therefore accepted, and dropped, at the rate at which a batch's first beats would be. No
+  beat is accepted between the overrun beat and the start of the tail's drop.
+* The overrun batch itself is processed and streamed as before (N = 1,024), and counts in BATCH_COUNT.
+* A core reset ends the tail, whether it is asserted before the tail's first beat or during it. After the reset and
+  the table sweep the next accepted beat is beat 0 of token 0 of a new batch. A sender that is reset with the block
+  starts in step; one that is not should end its batch before it sends a new one.
+* The beat accepted in the first cycle after the tail's ``tlast`` beat is beat 0 of token 0 of a new batch, which
+  latches CAPACITY and EXPERT_BASE at that beat.
+* A register-port reset does not affect the tail.
+
+Release 1.0 and functional ECO 1 (releases 1.0, 1.1 and 1.2) take the tail's first beat as beat 0 of token 0 of a new
+batch, so a receiver can't tell the tail's batches from the sender's own.
 
 Batches and throughput
 ----------------------
@@ -123,7 +157,8 @@ through a four-phase handshake, and an access takes about ten ``clk_reg`` cycles
 ======= ============ ====== ============ ================================================================
 Address Register     Access Reset        Fields
 ======= ============ ====== ============ ================================================================
-0x00    ID           RO     0x45430801   31:16 0x4543, 11:8 bank count (8), 7:0 version 1
+0x00    ID           RO     0x45430801   31:16 0x4543, 11:8 bank count (8), 7:0 version 1; version 2
+                                         from functional ECO 2, which reads 0x45430802
 0x04    CONTROL      RW     0            0 PAUSE: no new batch is started while set
 0x08    CAPACITY     RW     63           5:0 C. A write of a value outside 1 to 63 (all 32 bits
                                          compared) is ignored and sets STATUS.ERR_CAPACITY.

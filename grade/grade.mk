@@ -9,6 +9,7 @@
 GRADE = build/grade
 GRADE_SRC = $(GRADE)/src
 GRADE_PATCHES = $(ECO1_PATCHES) grade/grade_constraints.patch grade/grade_flow.patch
+SPARES_PATCHES = $(GRADE_PATCHES) $(wildcard grade/spares_flow.patch)
 GRADE_CONFIG = signoff/$(DESIGN)_1ghz.toml
 GRADE_PERIOD_NS = 1.0
 GRADE_LINKS = Makefile checks.mk gate_sim.mk tools scripts tests sim model eco grade signoff
