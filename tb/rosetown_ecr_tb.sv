@@ -1628,6 +1628,27 @@ module rosetown_ecr_tb;
     return batch;
   endfunction
 
+  // Heap of the first expert of every bank filled by tokens 0 to 62, then at token 200 a score that sinks to level 5,
+  // one that replaces the root it leaves behind and stays there, and one between those two roots, which must be
+  // dropped. The other experts hold 1.0 throughout, so after the fill none of their entries passes the filter and the
+  // three meet back to back in the queue.
+  localparam int STAY_TOKEN = 200;
+  localparam score_t BF16_LOW = 16'h3000;
+
+  function automatic ecr_batch root_stay_batch(string label);
+    ecr_batch batch = new(256, label);
+    for (int e = 0; e < EXPERTS; e++) begin
+      for (int t = 0; t < 256; t++) batch.score[t][e] = (e % 4) ? BF16_ONE : BF16_LOW;
+      if (e % 4 == 0) begin
+        for (int t = 0; t < 63; t++) batch.score[t][e] = ascending(8 * t);
+        batch.score[STAY_TOKEN][e] = ascending(9000);
+        batch.score[STAY_TOKEN + 1][e] = ascending(12);
+        batch.score[STAY_TOKEN + 2][e] = ascending(10);
+      end
+    end
+    return batch;
+  endfunction
+
   function automatic ecr_batch filter_batch(string label, int first_expert, int last_expert);
     ecr_batch batch = random_batch(64, label);
     for (int e = first_expert; e <= last_expert; e++) begin
@@ -1717,6 +1738,21 @@ module rosetown_ecr_tb;
     set_capacity(63);
     send(alternating_batch("alternating, expert 0", 0, 0));
     send(alternating_batch("alternating, experts 20 and 21", 20, 21));
+    wait_idle();
+
+    // A head queued behind a replacement that stays at the root must be compared with that root, not the one before
+    batch = root_stay_batch("root kept, every bank");
+    for (int e = 0; e < EXPERTS; e += 4) begin
+      int found = 0;
+      batch.expert_list(63, e, kept);
+      foreach (kept[i]) begin
+        if (kept[i] == STAY_TOKEN + 1) found++;
+        if (kept[i] == STAY_TOKEN + 2 || kept[i] < 2) found = -100;
+      end
+      if (kept.size() != 63 || found != 1)
+        fail($sformatf("model keeps %p in the kept root case, expert %0d", kept, e));
+    end
+    send(batch);
     wait_idle();
 
     // Ties against the sinking entry, at C = 3 with two children and at C = 2 with a lone left child
