@@ -135,9 +135,18 @@ $(OUT)/3_2_global.odb: $(OUT)/3_1_stitched.odb $(FLOW_SETTINGS) flow/global_plac
 
 $(OUT)/3_2_global.def $(OUT)/3_2_global.v: $(OUT)/3_2_global.odb ;
 
+# Spare cells, in a layout made with SPARES=1: fixed clusters between global and detailed placement
+PLACE_START = $(if $(SPARES),$(OUT)/3_2_spares.odb,$(OUT)/3_2_global.odb)
+
+$(OUT)/3_2_spares.odb: $(OUT)/3_2_global.odb $(FLOW_SETTINGS) flow/spares.tcl flow/check_supply.tcl
+	$(UNCHANGED) || { \
+	$(PNR_RUN) -log $(OUT)/3_2_spares.log flow/spares.tcl && \
+	$(CHECK_CELLS) $(OUT)/3_2_spares.def && \
+	$(STAMP); }
+
 place: $(OUT)/3_3_place.odb $(OUT)/reports/place_func.rpt $(OUT)/reports/place_shift.rpt
 
-$(OUT)/3_3_place.odb: $(OUT)/3_2_global.odb $(FLOW_SETTINGS) flow/place.tcl flow/check_supply.tcl $(SDC_FILES)
+$(OUT)/3_3_place.odb: $(PLACE_START) $(FLOW_SETTINGS) flow/place.tcl flow/check_supply.tcl $(SDC_FILES)
 	$(UNCHANGED) || { \
 	$(PNR_RUN) -log $(OUT)/3_3_place.log flow/place.tcl && \
 	$(CHECK_CELLS) $(OUT)/3_3_place.def && \
@@ -432,6 +441,9 @@ include eco/eco1.mk
 
 # The 1.0 GHz grade, implemented anew in the same outline and pins
 include grade/grade.mk
+
+# Revision B base of the grade, with spare cells
+include grade/spares.mk
 
 # Functional ECO 2 in metal alone on the grade's spare cells
 include eco/eco2.mk

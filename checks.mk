@@ -68,3 +68,17 @@ survivor-props-fails:
 		--replace rtl/heap_bank.sv=$(SURVIVOR_DIR)/heap_bank_end_seen.sv --expect-fail "PREMISE FAIL end_seen"
 	python3 scripts/survivor_props.py $(SURVIVOR_DIR)/ram_case --only test=workload,seed=1 \
 		--first tests/cases/idle_rewrite_all.svh --expect-fail "BENCH FAIL"
+
+# Spare cells: the plan's clusters, fixed and tied, within reach of every register, and the counts with and without
+# them; the bad input has a moved, unfixed SLVT spare with an open input
+.PHONY: check-spares check-spares-fails
+
+check-spares:
+	env CHECK_DB=$(DB) $(PNR_RUN) scripts/check_spares.tcl
+
+check-spares-fails:
+	@mkdir -p $(CASE_DIR)
+	env CHECK_DB=$(DB) $(PNR_RUN) tests/cases/moved_spare.tcl
+	! env CHECK_DB=$(CASE_DIR)/moved_spare.odb $(PNR_RUN) scripts/check_spares.tcl > $(CASE_DIR)/check_spares_fails.log
+	cat $(CASE_DIR)/check_spares_fails.log
+	grep -q "^FAIL spare_00: .*not fixed.*SLVT.*unconnected" $(CASE_DIR)/check_spares_fails.log

@@ -388,7 +388,37 @@ proc chain_successor {net} {
     return ""
 }
 
-set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+# A spare scan flop whose clock is still tied belongs to no chain until a fix uses it
+proc idle_spare {inst} {
+    if {![info exists ::spare_prefix] || ![string match ${::spare_prefix}* [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set scan_flops {}
+set idle_spares 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[idle_spare $inst]} {
+            incr idle_spares
+        } else {
+            lappend scan_flops [$inst getName]
+        }
+    }
+}
+if {$idle_spares} {
+    puts "  $idle_spares spare scan flops with tied clocks are left out of the chains"
+}
 set visited {}
 set chain_count [expr {$core_chain_count + 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

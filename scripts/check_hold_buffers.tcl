@@ -31,6 +31,7 @@ proc area {inst} {
 # Logic area, fillers, decaps, taps and macros left out
 set logic_area 0.0
 set physical_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
         set physical_area [expr {$physical_area + [area $inst]}]
     } else {
         set logic_area [expr {$logic_area + [area $inst]}]
+        if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+            set spare_area [expr {$spare_area + [area $inst]}]
+        }
     }
 }
 
@@ -86,6 +90,11 @@ if {$logic_area <= 0} {
     result [expr {$share <= $share_limit}] [format "hold buffers %.2f%% of the logic cell area (%d buffers, %.2f of %.2f um2), limit %.0f%%" \
         [expr {100 * $share}] $present $hold_area $logic_area [expr {100 * $share_limit}]]
     puts [format "  fillers, decaps and taps (%.2f um2) and macros are left out of the area" $physical_area]
+    if {$spare_area > 0} {
+        set share_bare [expr {$hold_area / ($logic_area - $spare_area)}]
+        result [expr {$share_bare <= $share_limit}] [format "hold buffers %.2f%% of the logic cell area without the spare and tie cells (%.2f um2)" \
+            [expr {100 * $share_bare}] $spare_area]
+    }
 }
 
 if {$failures} {

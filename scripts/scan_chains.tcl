@@ -252,12 +252,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend rows "$chain $length $parity $clock"
 }
 
-# Flops outside the chains, where only the reset synchronizers may be
+# Flops outside the chains, where only the reset synchronizers may be. Spare flops (spare_*) whose clock a tie cell
+# still holds belong to no chain until a fix uses them.
 set outside [dict create]
+set idle_spares 0
 dict for {name cell} $master {
     if {[regexp {^(SDF|DFF|DHL|DLL)} $cell] && ![dict exists $on_chain $name]} {
+        set clock_net [expr {[dict exists $pins $name CLK] ? [net_name [dict get $pins $name CLK]] : ""}]
+        if {[string match spare_* $name] && [dict exists $drivers $clock_net]
+                && [string match TIE* [dict get $master [lindex [dict get $drivers $clock_net] 0]]]} {
+            incr idle_spares
+            continue
+        }
         dict lappend outside $cell $name
     }
+}
+if {$idle_spares} {
+    puts "outside the chains: $idle_spares spare flops with tied clocks"
 }
 dict for {cell names} $outside {
     if {[string match DFFASRHQN* $cell]} {

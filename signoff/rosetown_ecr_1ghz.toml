@@ -6,7 +6,7 @@ patience = 3
 # synthesis at a 1.0 ns core period, in the patched copy build/grade/src. The layout is the grade's own; the timing
 # baseline reads release 1.1's database in its place with -D layout=eco1.
 [vars]
-layout = "grade"
+layout = "grade_spares"
 
 [files]
 synth = "build/$layout/synth.v"
