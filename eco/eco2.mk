@@ -58,3 +58,27 @@ $(ECO2)/synth.v: $(ECO2_SRC)/design.json $(SYNTH_SCRIPT) tools/tools.mk $(LIB)/a
 		$(addprefix $(CURDIR)/$(ECO2_SRC)/,$(RTL_FILES)) ) > $(ECO2)/synth.log 2>&1 || { tail -20 $(ECO2)/synth.log; false; }; } && \
 	$(CHECK_CELLS) $@ && \
 	$(STAMP); }
+
+# The ECO in metal alone on the routed database of the grade with spare cells. The base's hold buffer lists are
+# carried over, so that the hold buffer check counts them.
+$(ECO2)/final.odb: $(SPARES_LAYOUT)/final.odb $(ECO2_SRC)/design.json eco/eco2_layout.tcl $(PNR_HOOK_FILES) \
+		$(LIB)/approved_cells.txt
+	@mkdir -p $(ECO2)
+	$(UNCHANGED) || { \
+	cp $(SPARES_LAYOUT)/hold_buffers.txt $(SPARES_LAYOUT)/hold_buffers_route.txt $(SPARES_LAYOUT)/hold_buffers_eco.txt $(ECO2)/ && \
+	{ ( $(ECO2_IN_COPY) ECO_START=$(CURDIR)/$(SPARES_LAYOUT)/final.odb ECO_OUT=$(CURDIR)/$(ECO2) \
+		ECO_SDC=constraints/rosetown_ecr.sdc $(PNR_RUN) -log $(CURDIR)/$(ECO2)/eco2.log $(CURDIR)/eco/eco2_layout.tcl ) \
+		> $(ECO2)/eco2.out 2>&1 || { tail -30 $(ECO2)/eco2.out; false; }; } && \
+	grep '^ECO' $(ECO2)/eco2.out && \
+	$(CHECK_CELLS) $(ECO2)/final.def $(ECO2)/final.v && \
+	$(STAMP); }
+
+$(ECO2)/final.def $(ECO2)/final.v: $(ECO2)/final.odb ;
+
+$(ECO2)/final.gds: $(ECO2)/final.def scripts/merge_gds.py $(LIB)/approved_cells.txt
+	$(UNCHANGED) || { \
+	$(call MERGE_GDS,$(ECO2)/final.def,$@) && \
+	$(STAMP); }
+
+.PHONY: eco2
+eco2: $(ECO2)/final.gds eco2-synth
