@@ -192,3 +192,81 @@ of its cycles, and passes on the patched RTL, as do the other eleven runs (run r
 timing of the ECO's layout meets the 3 ns bound of E1 with 143.2 ps to spare at SS in shift, its worst case. The
 scan shift simulation of E3 and the equivalence proof behind E5 ran on the ECO's netlist and pass. E2's window and
 the sub-cycle timing of E1 were not simulated.
+
+Functional ECO 2
+----------------
+
+Functional ECO 2 drops an overrun's tail and raises the ID version to 2. The change was read against the interface's
+sections "Malformed input", "Overrun tail (from functional ECO 2)", "Batches and throughput", "Register port" and
+"Resets", and cases were worked through the patched ingress cycle by cycle, with the overrun beat taken at edge E. The
+cases were tails of 1, 2, 5 and 3,000 beats with the tail's ``tlast`` in the beat-0 and the beat-1 position, a core
+reset asserted after each edge from E to E+3 and during the tail, PAUSE set during the tail, a beat in the first cycle
+after the tail's ``tlast`` beat, and a second overrun right after a tail. These held, as did the error flags,
+BATCH_COUNT and the ID read (0x45430802). The drop flop is set by the ERR_OVERLONG pulse at E+2, and the RTL's
+assumption that no beat is taken before then holds with margin. The overrun beat is a last beat, so the ready register
+falls at E itself, the batch state waits in drain for the heap release, and four settle cycles follow. Even a release in
+the first cycle after E would keep ``s_axis_tready`` low through E+5, and the inversion frees a 1,024-token batch's
+heaps only after its eight offset passes, more than 500 cycles later. A core reset seen at E+1 stops the error pulse,
+one seen at E+2 or later clears the drop flop, and in each case the first beat after the sweep opens a batch. A short
+simulation of the patched ingress alone, with the heap release driven by the testbench, showed the tail and reset cases.
+One point concerns the ECO's layout rather than its logic. The new term lands on ``accept``, which lies on the grade's
+worst input path (``s_axis_tvalid`` to the ready register, +87.9 ps at SS in func on the grade's sign-off timing), and a
+spare gate on that path spends part of the slack. ANDing the drop flop's QN with the ready register's output ahead of
+the handshake gate leaves the pin path as it is, while the ``s_axis_tready`` gate and the tail's clear term keep the
+ready register itself. The bench's ``malformed`` and ``random`` runs send batches right after an overrun, and the
+``registers`` run expects ID version 1, so these runs fail on the patched RTL until the bench and its model carry the
+tail rule. Rows G1 to G3 come from this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - No cell may be added, so ``drop_q`` must be one of the spare ``SDFHx1`` flops. These are placed after the
+       chains are stitched, with SI, SE and their clock tied low, so the spare sits in no chain. Take ``scan_mode``
+       at 1 and a capture cycle with ``s_axis_tvalid`` at 1 and ``ready_q`` loaded with 1. Whether ``in_valid_q``,
+       the batch state and the token counters take the beat then depends on ``drop_q``, which no pattern loads and
+       which is set during shift by any 1 that passes through ``err_overlong``. The ingress handshake goes untested,
+       and the chains no longer hold every ``clk_core`` flop, against the interface's section "Test mode" and the
+       plan's rule that only the reset synchronizers are left out.
+     - minor
+     - The ECO stitches the spare scan flop into a ``clk_core`` chain in metal, between two flops of the ingress
+       control, with its SE on the chain's enable net, and clocks it from the nearest ``clk_core`` leaf net. Scan
+       patterns must be generated on the ECO's netlist.
+     - The scan shift simulation of the ECO's netlist with that chain one flop longer, which fails if the flop is
+       left out. Sign-off's clock tree and hold checks for the new clock pin.
+   * - G2
+     - A sender overruns and stops in the tail without ``tlast``. The overrun batch streams and completes, and STATUS
+       then reads ERR_OVERLONG with INPUT, OUTPUT and BUSY at 0. In a second history the sender's next batch was the
+       whole tail and has been dropped, and STATUS and the counters read the same. The host can't tell whether the
+       block is still dropping. One beat with ``tlast`` sent to end the tail becomes a one-token batch with
+       ERR_TLAST_BEAT0 in the second history, and without it the sender's next batch is dropped whole in the first,
+       with no flag and no output.
+     - minor
+     - Not taken. A STATUS bit for the tail would need the drop flop's output carried about 120 um from the ingress
+       control to the register file's read data, through two spare buffers. The interface states instead that the
+       tail lasts until the sender's next ``tlast`` and that STATUS does not show it, so a sender that stops inside
+       a tail must end it with a ``tlast`` beat, or the core must be reset, before the next batch.
+     - Not covered by a test, since the behaviour is stated and not changed. The ``malformed`` run ends every tail
+       with a ``tlast`` beat or a core reset.
+   * - G3
+     - The tail rules say that ``s_axis_tready`` is low whenever an insertion queue is nearly full, and that no beat
+       is taken between the overrun beat and the start of the drop. The heaps are freed only after the overrun
+       batch's insertions have ended, so every queue is empty for the whole tail, and the start of the drop can't be
+       seen at the pins. A test written from these sentences, for example one that fills a queue during the tail to
+       watch ready fall, can't be built.
+     - cosmetic
+     - The rule now says that ``s_axis_tready`` is low from the overrun beat until the overrun batch's heaps are
+       free, and that after that each tail beat waits only while CONTROL.PAUSE is set, as a batch's first beat
+       does.
+     - The bench's ``malformed`` run with PAUSE set and cleared during a tail.
+
+What has been run for ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section will be filled in once the patched bench and the ECO's layout have run.

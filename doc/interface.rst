@@ -118,10 +118,8 @@ batch after it starts in step with the sender:
   including the next accepted beat with ``s_axis_tlast``, of any length. Dropped beats are scored for no expert,
   count no token, start no batch and set no error flag: a ``tlast`` on what would be beat 0 of a token ends the tail
   and does not set ERR_TLAST_BEAT0, and a tail of 2,048 beats or more does not set ERR_OVERLONG again.
-* ``s_axis_tready`` follows the same rules during the tail as between batches: it is low from the edge after the
-  overrun beat until the overrun batch's heaps are free, while CONTROL.PAUSE is set, and whenever an insertion queue
-  is nearly full. A tail is therefore accepted, and dropped, at the rate at which a batch's first beats would be. No
-  beat is accepted between the overrun beat and the start of the tail's drop.
+* ``s_axis_tready`` is low from the edge after the overrun beat until the overrun batch's heaps are free, as after
+  any last beat. After that each tail beat waits only while CONTROL.PAUSE is set, as a batch's first beat does.
 * The overrun batch itself is processed and streamed as before (N = 1,024), and counts in BATCH_COUNT.
 * A core reset ends the tail, whether it is asserted before the tail's first beat or during it. After the reset and
   the table sweep the next accepted beat is beat 0 of token 0 of a new batch. A sender that is reset with the block
@@ -129,6 +127,9 @@ batch after it starts in step with the sender:
 * The beat accepted in the first cycle after the tail's ``tlast`` beat is beat 0 of token 0 of a new batch, which
   latches CAPACITY and EXPERT_BASE at that beat.
 * A register-port reset does not affect the tail.
+* STATUS does not show whether a tail is still being dropped. The tail lasts until the sender's next ``tlast``, so a
+  sender that stops inside it must end it with a beat with ``tlast``, or the core must be reset, before the next
+  batch.
 
 Release 1.0 and functional ECO 1 (releases 1.0, 1.1 and 1.2) take the tail's first beat as beat 0 of token 0 of a new
 batch, so a receiver can't tell the tail's batches from the sender's own.
