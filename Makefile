@@ -220,9 +220,10 @@ VIEW_SHIFT_CORNERS = SS
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-# The views of the delivered designs: functional ECO 1 at 850 MHz and the 1.0 GHz grade. Release 1.0's are still
-# built by views-release.
-views: eco1-views grade-views
+# The views of the delivered designs: functional ECO 1 at 850 MHz and revision B of the 1.0 GHz grade (functional
+# ECO 2 on the grade with spare cells). Release 1.0's are still built by views-release, and release 1.2's grade
+# without spare cells by grade-views.
+views: eco1-views eco2-views
 
 views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
@@ -261,10 +262,11 @@ CHECK_VIEWS = mkdir -p $(1)/views_check; \
 
 .PHONY: views-check views-check-release views-release
 # Both deliveries' views are read back, each in full, and the target fails if either failed
-views-check: eco1-views grade-views flow/views_check.tcl
+views-check: eco1-views eco2-views flow/views_check.tcl
 	status=0; \
 	echo "Views of functional ECO 1:"; ( $(call CHECK_VIEWS,$(ECO1)) ) || status=1; \
-	echo "Views of the 1.0 GHz grade:"; $(MAKE) --no-print-directory grade-views-check || status=1; \
+	echo "Views of functional ECO 2 (revision B of the 1.0 GHz grade):"; \
+	$(MAKE) --no-print-directory eco2-views-check || status=1; \
 	exit $$status
 
 views-check-release: views-release flow/views_check.tcl
@@ -362,25 +364,29 @@ SIGNOFF_JOBS ?= 8
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the three configurations: release 1.0's routed design, functional ECO 1 on its database and the
-# 1.0 GHz grade. The three layouts are built first. The sign-off runs then go SIGNOFF_PARALLEL at a time, with
-# SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each configuration follow, one configuration at a
-# time, since their bad inputs share folders. Every run and check runs, and the target fails if any of them failed.
-# A sign-off run's own process grew to 8 to 13 GB here, so three side by side need about 40 GB with their tools.
+# Full sign-off of the four configurations: release 1.0's routed design, functional ECO 1 on its database, the
+# 1.0 GHz grade with spare cells and functional ECO 2 on its database. The four layouts are built first. The sign-off
+# runs then go SIGNOFF_PARALLEL at a time, with SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each
+# configuration follow, one configuration at a time, since their bad inputs share folders. Every run and check runs,
+# and the target fails if any of them failed. A sign-off run's own process grew to 8 to 13 GB here, so three side by
+# side need about 40 GB with their tools.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
 	survivor-props
 OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
 	survivor-props-fails
 SIGNOFF_SPLIT_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade
+SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-run-eco2
 
-.PHONY: $(SIGNOFF_RUNS)
+.PHONY: $(SIGNOFF_RUNS) rebuild-check rebuild-check-fails
 
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-signoff: $(OUT)/final.gds eco1 grade
+# Sign-off of the four configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells and
+# functional ECO 2 on it), two runs at a time, then the own checks of each and the rebuild check of the earlier
+# releases' layouts. Every part runs, and the target fails if any of them failed.
+signoff: $(OUT)/final.gds eco1 grade-spares eco2
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
@@ -388,7 +394,11 @@ signoff: $(OUT)/final.gds eco1 grade
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) grade-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
+	$(MAKE) grade-spares-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) rebuild-check rebuild-check-fails 2>&1 | tee build/signoff/rebuild_check.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
@@ -403,10 +413,31 @@ signoff-run-eco1: eco1
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
 	status=$$?; cat build/signoff/eco1.log; exit $$status
 
-signoff-run-grade: grade
+signoff-run-grade: grade-spares
 	@mkdir -p build/signoff
 	signoff run $(GRADE_CONFIG) --out build/signoff/grade -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/grade.log 2>&1; \
 	status=$$?; cat build/signoff/grade.log; exit $$status
+
+signoff-run-eco2: eco2
+	@mkdir -p build/signoff
+	signoff run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco2.log 2>&1; \
+	status=$$?; cat build/signoff/eco2.log; exit $$status
+
+# The released layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1
+# (functional ECO 1) and release 1.2's 1.0 GHz grade without spare cells
+REBUILT_DEFS = signoff/rebuilt_defs.sha256
+
+rebuild-check: $(OUT)/final.def eco1 grade
+	sha256sum -c $(REBUILT_DEFS)
+
+# A list with one changed digit must fail
+rebuild-check-fails: $(REBUILT_DEFS)
+	@mkdir -p build/own_checks
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(REBUILT_DEFS) \
+		> build/own_checks/rebuilt_defs_bad.sha256
+	! sha256sum -c build/own_checks/rebuilt_defs_bad.sha256 > build/own_checks/rebuild_check_fails.log 2>&1
+	cat build/own_checks/rebuild_check_fails.log
+	grep -q "FAILED" build/own_checks/rebuild_check_fails.log
 
 # Approved list on the final netlist and database
 check-final-cells: $(OUT)/final.odb $(LIB)/approved_cells.txt
@@ -417,7 +448,8 @@ check-floorplan-final: $(OUT)/final.odb
 	env CHECK_DB=$(OUT)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The test command: everything CI runs on a landing, in two lanes side by side once the restricted views are built:
-# the function checks of release 1.0 and functional ECO 1 on six sign-off jobs, and the flow through global
+# the function checks of release 1.0 and functional ECO 1, and functional ECO 2's bench with its failing case on the
+# grade's RTL, on six sign-off jobs, and the flow through global
 # placement of release 1.0 and then the 1.0 GHz grade's checks on eight threads. Within a lane the steps run one after
 # another, and each step's output is shown together when that step ends.
 .PHONY: ci-function-lane ci-flow-lane
@@ -428,6 +460,7 @@ ci-function-lane:
 	$(MAKE) -j 1 --no-print-directory function
 	$(MAKE) -j 1 --no-print-directory survivor-props survivor-props-fails
 	$(MAKE) -j 1 --no-print-directory eco1-function eco1-bench-fails
+	$(MAKE) -j 1 --no-print-directory eco2-ci eco2-bench-fails
 
 ci-flow-lane:
 	$(MAKE) -j 1 --no-print-directory ci-flow

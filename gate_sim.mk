@@ -5,6 +5,8 @@ include tools/tools.mk
 endif
 
 NETLIST ?= build/rosetown_ecr/final.v
+# The gate-level benches and their cell model list; a patched copy's may be given
+GATE_TB_DIR ?= tb/gate
 GATE_SIM_DIR = build/gate_sim
 GATE_SIM_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
 # One folder for each netlist, named after its path, so that the release's and the ECO's final netlists keep theirs
@@ -14,9 +16,9 @@ GATE_SIM_RUN = $(GATE_SIM_DIR)/$(subst /,_,$(basename $(NETLIST)))
 
 # Cell models and chain trace for one netlist
 
-$(GATE_SIM_RUN)/models.f: $(NETLIST) tb/gate/cell_models.sh
+$(GATE_SIM_RUN)/models.f: $(NETLIST) $(GATE_TB_DIR)/cell_models.sh
 	@mkdir -p $(@D)
-	sh tb/gate/cell_models.sh $(GATE_SIM_KIT) $(@D)/cells $(NETLIST) $@.tmp
+	sh $(GATE_TB_DIR)/cell_models.sh $(GATE_SIM_KIT) $(@D)/cells $(NETLIST) $@.tmp
 	printf '%s\n' $(NETLIST) >> $@.tmp
 	mv $@.tmp $@
 
@@ -29,8 +31,8 @@ $(GATE_SIM_RUN)/chains.txt: $(NETLIST) scripts/scan_chains.tcl
 
 # Scan shift at 100 MHz, which passes only when both the trace and the simulation pass
 
-scan-shift: $(GATE_SIM_RUN)/models.f $(GATE_SIM_RUN)/chains.txt tb/gate/scan_shift_tb.sv
-	$(call GATE_SIM,scan_shift_tb,$<,tb/gate/scan_shift_tb.sv) +chains=$(GATE_SIM_RUN)/chains.txt \
+scan-shift: $(GATE_SIM_RUN)/models.f $(GATE_SIM_RUN)/chains.txt $(GATE_TB_DIR)/scan_shift_tb.sv
+	$(call GATE_SIM,scan_shift_tb,$<,$(GATE_TB_DIR)/scan_shift_tb.sv) +chains=$(GATE_SIM_RUN)/chains.txt \
 		> $(GATE_SIM_RUN)/scan_shift.log 2>&1; \
 	status=$$?; grep -E "PASS|FAIL|error" $(GATE_SIM_RUN)/scan_shift.log; \
 	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(GATE_SIM_RUN)/scan_shift.log && \
@@ -53,8 +55,8 @@ scan-shift-fails: $(NETLIST)
 
 # Four-state reset from an unknown state
 
-xprop: $(GATE_SIM_RUN)/models.f tb/gate/xprop_tb.sv
-	$(call GATE_SIM,xprop_tb,$<,tb/gate/xprop_tb.sv) > $(GATE_SIM_RUN)/xprop.log 2>&1; \
+xprop: $(GATE_SIM_RUN)/models.f $(GATE_TB_DIR)/xprop_tb.sv
+	$(call GATE_SIM,xprop_tb,$<,$(GATE_TB_DIR)/xprop_tb.sv) > $(GATE_SIM_RUN)/xprop.log 2>&1; \
 	status=$$?; grep -vE "^\s*$$" $(GATE_SIM_RUN)/xprop.log | tail -30; \
 	test $$status -eq 0 && grep -q "^XPROP PASS" $(GATE_SIM_RUN)/xprop.log
 

@@ -67,6 +67,17 @@
  Five mutants of sign-off's draw over the whole design survive the bench. By the reasoning in the table none of them
  changes an output in functional operation, but none is proved by a tool, and sign-off's own proofs ran out of time.
  The twelve runs were run on sign-off's mutated netlist with each of them switched on, and every output, sampled at
+--- a/tb/gate/xprop_tb.sv
++++ b/tb/gate/xprop_tb.sv
+@@ -11,7 +11,7 @@
+   localparam realtime STROBE = 0.1;
+   localparam int IDLE_CYCLES = 600;
+   localparam int REPORT_LIMIT = 20;
+-  localparam logic [31:0] ID_VALUE = 32'h45430801;
++  localparam logic [31:0] ID_VALUE = 32'h45430802;
+ 
+   logic clk_core = 1'b0;
+   logic clk_reg = 1'b0;
 --- a/tb/rosetown_ecr_tb.sv
 +++ b/tb/rosetown_ecr_tb.sv
 @@ -13,7 +13,7 @@
@@ -289,7 +300,7 @@
      if (core_resets > 1)
        $display("core resets: %0d with an input beat offered and %0d with an output beat pending at the asserting edge, table sweep %0d to %0d cycles",
                 resets_input_offered, resets_output_pending, sweep_min, sweep_max);
-@@ -1499,7 +1567,90 @@
+@@ -1499,7 +1567,94 @@
      return batch;
    endfunction
  
@@ -320,7 +331,8 @@
 +
 +  // Core resets during an overrun's drop, each followed by a batch. Every cycle from the overrun beat to the one
 +  // after the tail's tlast beat would take about 1,400 overruns at C = 1, most of them in the wait for the heaps, so
-+  // we sample that wait every 32 cycles and take every cycle at either end of it.
++  // the bench's run samples that wait every 32 cycles and takes every cycle at either end of it. The plusarg
++  // +drop_reset_stride=1 takes every cycle of the drop (a run of its own, outside the bench's list).
 +  task automatic overrun_reset_sweep();
 +    real fractions [4] = '{0.1, 0.6, 0.35, 0.85};
 +    ecr_batch overrun = overlong_batch("overrun before a core reset");
@@ -330,6 +342,7 @@
 +    int last_beat;
 +    int overruns_before;
 +    int in_tail = 0;
++    int stride = 32;
 +
 +    // Timeline without a reset
 +    set_capacity(1);
@@ -342,8 +355,10 @@
 +    last_beat = int'(tail_end_edge - overrun_edge);
 +    $display("overrun tail of 3 beats dropped at edges %0d to %0d after the overrun beat", first_beat, last_beat);
 +
++    void'($value$plusargs("drop_reset_stride=%d", stride));
++    if (stride < 1) stride = 1;
 +    for (int cycle = 0; cycle <= last_beat; cycle++)
-+      if (cycle < 16 || cycle >= first_beat - 8 || cycle % 32 == 0) cycles.push_back(cycle);
++      if (cycle < 16 || cycle >= first_beat - 8 || cycle % stride == 0) cycles.push_back(cycle);
 +
 +    foreach (cycles[i]) begin
 +      overruns_before = overruns;
@@ -380,7 +395,7 @@
      send(cut_batch(37, "tlast on beat 0 of token 37"));
      send(random_batch(100, "after beat-0 tlast"));
      wait_settled();
-@@ -1518,29 +1669,76 @@
+@@ -1518,29 +1673,76 @@
      wait_settled();
      read_expect(ADDR_TOKEN_COUNT, 601);
  

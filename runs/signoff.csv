@@ -41,3 +41,17 @@ rosetown_ecr_eco1,setup_slack_ns,0.052755
 rosetown_ecr_eco1,synth_cells,56716
 rosetown_ecr_eco1,timed_endpoints,67083
 rosetown_ecr_eco1,wire_length_um,562734
+rosetown_ecr_eco2,bench_batch_cycles,9263
+rosetown_ecr_eco2,cell_area_um2,11296.9
+rosetown_ecr_eco2,core_area_um2,42560.9
+rosetown_ecr_eco2,die_area_um2,43481.6
+rosetown_ecr_eco2,excepted_endpoints,4380
+rosetown_ecr_eco2,exceptions,14
+rosetown_ecr_eco2,hold_slack_ns,0.006796
+rosetown_ecr_eco2,max_delays_ns,19
+rosetown_ecr_eco2,period_ns,1
+rosetown_ecr_eco2,power_mw,91.7077
+rosetown_ecr_eco2,setup_slack_ns,0.040116
+rosetown_ecr_eco2,synth_cells,57701
+rosetown_ecr_eco2,timed_endpoints,67087
+rosetown_ecr_eco2,wire_length_um,556286

@@ -187,6 +187,7 @@ if {$chain_count == 0} {
 
 # Trace every chain
 set failures 0
+set placed [dict create]
 set on_chain [dict create]
 set rows {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -247,6 +248,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set clock [lindex [dict keys $clocks] 0]
     set parity [expr {$inversions % 2}]
+    # Optional: the place of named flops in their chain (SCAN_PLACE_OF, a list of instance names)
+    if {[info exists ::env(SCAN_PLACE_OF)]} {
+        foreach wanted $::env(SCAN_PLACE_OF) {
+            set index [lsearch -exact $flops $wanted]
+            if {$index >= 0} {
+                set before [expr {$index > 0 ? [lindex $flops [expr {$index - 1}]] : "scan_in\[$chain\]"}]
+                set after [expr {$index < $length - 1 ? [lindex $flops [expr {$index + 1}]] : "scan_out\[$chain\]"}]
+                puts "place of $wanted: chain $chain, flop [expr {$index + 1}] of $length, after $before, before $after"
+                dict set ::placed $wanted 1
+            }
+        }
+    }
     puts [format "chain %d: %d flops, %d inversions (%s), %d buffers and inverters on links, clock %s, from %s to %s" \
         $chain $length $inversions [expr {$parity ? "odd" : "even"}] $link_cells $clock [lindex $flops 0] [lindex $flops end]]
     lappend rows "$chain $length $parity $clock"
@@ -276,6 +289,15 @@ dict for {cell names} $outside {
     } else {
         puts "FAIL outside the chains: [llength $names] $cell, first [lindex $names 0]"
         incr failures
+    }
+}
+
+if {[info exists ::env(SCAN_PLACE_OF)]} {
+    foreach wanted $::env(SCAN_PLACE_OF) {
+        if {![dict exists $placed $wanted]} {
+            puts "FAIL place of $wanted: on no chain"
+            incr failures
+        }
     }
 }
 

@@ -3,8 +3,9 @@ design = "build/grade/src/design.json"
 patience = 3
 
 # The 1.0 GHz grade: the delivered design (release 1.0's RTL with functional ECO 1's patches) implemented anew from
-# synthesis at a 1.0 ns core period, in the patched copy build/grade/src. The layout is the grade's own; the timing
-# baseline reads release 1.1's database in its place with -D layout=eco1.
+# synthesis at a 1.0 ns core period, in the patched copy build/grade/src. The layout is revision B's base, the
+# grade laid out again with spare cells (build/grade_spares); -D layout=grade reads release 1.2's layout without
+# them, and the timing baseline reads release 1.1's database with -D layout=eco1.
 [vars]
 layout = "grade_spares"
 
