@@ -92,7 +92,7 @@ eco2: $(ECO2)/final.gds eco2-synth
 ECO2_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(ECO2)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(ECO2)/views/$(DESIGN)_shift_$(corner).lib)
 
-.PHONY: eco2-views eco2-views-check eco2-equiv eco2-checks eco2-scan-place eco2-scan-place-fails eco2-signoff eco2-picture
+.PHONY: eco2-views eco2-views-check eco2-equiv eco2-checks eco2-scan-place eco2-scan-place-fails eco2-equiv-flip-fails eco2-signoff eco2-picture
 
 eco2-views: $(ECO2_VIEWS) $(ECO2)/final.gds
 	cp $(ECO2)/final.gds $(ECO2)/final.v $(ECO2)/views/
@@ -113,18 +113,26 @@ $(ECO2)/views/$(DESIGN)_shift_%.lib: $(ECO2)/final.odb $(ECO2_SRC)/design.json
 eco2-views-check: eco2-views flow/views_check.tcl
 	cd $(ECO2_SRC) && export LIB=$(CURDIR)/$(LIB) PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) && $(call CHECK_VIEWS,$(CURDIR)/$(ECO2))
 
-# Equivalence of the ECO's final netlist with the patched RTL, as for the flow's netlist
-eco2-equiv: $(ECO2)/final.odb $(ECO2)/synth.v
+# Equivalence of the ECO's final netlist with the patched RTL, as for the flow's netlist. The drop flop is a spare
+# scan flop that stores the complement of drop_q under a spare's name, which the equivalence run can't pair with the
+# RTL register; the compared copy gives it drop_q's name with inverters on its D, SI and QN (the same function at
+# the ports, scripts/equiv_flip_flop.py). The plain copy was seen to end with no answer.
+eco2-equiv: $(ECO2)/final.odb $(ECO2)/synth.v scripts/equiv_flip_flop.py
 	( $(ECO2_IN_COPY) EQUIV_DB=$(CURDIR)/$(ECO2)/final.odb $(PNR_RUN) -log $(CURDIR)/$(ECO2)/equiv_netlist.log \
 		$(CURDIR)/scripts/equiv_netlist.tcl ) > $(ECO2)/equiv_netlist.out 2>&1 || { tail -20 $(ECO2)/equiv_netlist.out; false; }
+	flop=$$(sed -n 's/^ECO: SDFHx1 \([^ ]*\) for .*/\1/p' $(ECO2)/eco2.out); \
+	register=$$(grep -o 'u_ingress\.drop_q[$$][A-Za-z_]*' $(ECO2)/synth.v | head -1); \
+	test -n "$$flop" && test -n "$$register" || { echo "FAIL no drop flop in the ECO's log or no drop_q in the synthesis"; exit 1; }; \
+	python3 scripts/equiv_flip_flop.py $(ECO2)/equiv_netlist.v $(ECO2)/equiv_netlist_flip.v $$flop "$$register" && \
+	mv $(ECO2)/equiv_netlist_flip.v $(ECO2)/equiv_netlist.v
 	$(EQUIV_RUN) $(ECO2) $(LIB) $(THREADS) $(addprefix $(ECO2_SRC)/,$(RTL_FILES)) > $(ECO2)/equiv.log 2>&1 || \
 		{ tail -20 $(ECO2)/equiv.log; false; }
 	tail -3 $(ECO2)/equiv.log
 
 # The own checks of the grade with spares, and their bad inputs, on the ECO's netlist and database, run in the
 # base's copy so that they read the grade's constraints and spare plan, with the patched gate-level benches (ID
-# version 2); then the scan chain place of the drop flop and the equivalence with the patched RTL. Every check runs,
-# and the target fails if any of them failed.
+# version 2); then the scan chain place of the drop flop, the bench run with a core reset in every cycle of a drop
+# and the equivalence with the patched RTL. Every check runs, and the target fails if any of them failed.
 ECO2_CHECKS = check-vt-share check-hold-buffers check-clock-tree scan-shift xprop check-spares
 ECO2_CHECK_FAILS = $(GRADE_CHECK_FAILS) check-spares-fails
 
@@ -136,8 +144,17 @@ eco2-checks: eco2
 	$(SPARES_MAKE) -k $(ECO2_CHECKS) $(ECO2_CHECK_FAILS) DB=$(CURDIR)/$(ECO2)/final.odb NETLIST=$(CURDIR)/$(ECO2)/final.v \
 		HOLD_LIST_DIR=$(CURDIR)/$(ECO2) REPORT_OUT=$(CURDIR)/$(ECO2) GATE_TB_DIR=$(CURDIR)/$(ECO2_SRC)/tb/gate || status=1; \
 	$(MAKE) --no-print-directory eco2-scan-place eco2-scan-place-fails || status=1; \
-	$(MAKE) --no-print-directory eco2-equiv || status=1; \
+	$(MAKE) --no-print-directory eco2-reset-sweep eco2-reset-sweep-fails || status=1; \
+	$(MAKE) --no-print-directory eco2-equiv eco2-equiv-flip-fails || status=1; \
 	exit $$status
+
+# The copy's script must refuse an instance that is missing, or that is not a scan flop
+eco2-equiv-flip-fails: $(ECO2)/final.v scripts/equiv_flip_flop.py
+	@mkdir -p $(ECO2)/fails
+	! python3 scripts/equiv_flip_flop.py $(ECO2)/final.v $(ECO2)/fails/flip.v no_such_flop x > $(ECO2)/fails/flip.log
+	! python3 scripts/equiv_flip_flop.py $(ECO2)/final.v $(ECO2)/fails/flip.v spare_00_invx1_0 x >> $(ECO2)/fails/flip.log
+	cat $(ECO2)/fails/flip.log
+	test "$$(grep -c '^FAIL equivalence copy' $(ECO2)/fails/flip.log)" -eq 2
 
 # The drop flop is the spare scan flop that the ECO took (its log names it), stitched into the chain right after
 # ready_q: the chain trace of the final netlist gives its place
@@ -183,7 +200,7 @@ ECO2_SWEEP = $(ECO2)/reset_sweep
 .PHONY: eco2-reset-sweep eco2-reset-sweep-fails
 eco2-reset-sweep: $(ECO2_SRC)/design.json scripts/bench_run.py
 	python3 scripts/bench_run.py $(ECO2_SRC)/design.json $(ECO2_SWEEP) every_cycle +test=malformed +seed=9 \
-		+drop_reset_stride=1
+		+drop_reset_stride=1 +time_limit_ns=20000000
 	grep -h "core resets in cycles" $(ECO2_SWEEP)/every_cycle.log
 
 eco2-reset-sweep-fails: $(ECO2_ON_GRADE)/design.json scripts/bench_run.py

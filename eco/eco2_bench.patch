@@ -300,7 +300,20 @@
      if (core_resets > 1)
        $display("core resets: %0d with an input beat offered and %0d with an output beat pending at the asserting edge, table sweep %0d to %0d cycles",
                 resets_input_offered, resets_output_pending, sweep_min, sweep_max);
-@@ -1499,7 +1567,94 @@
+@@ -1114,8 +1182,11 @@
+     $finish;
+   endtask
+ 
++  // The time limit, 2 ms by default; a longer run outside the bench's list may give +time_limit_ns
+   initial begin
+-    #2000000;
++    longint time_limit_ns = 2000000;
++    void'($value$plusargs("time_limit_ns=%d", time_limit_ns));
++    #(time_limit_ns * 1.0);
+     fail("time limit reached");
+     finish_run();
+   end
+@@ -1499,7 +1570,94 @@
      return batch;
    endfunction
  
@@ -395,7 +408,7 @@
      send(cut_batch(37, "tlast on beat 0 of token 37"));
      send(random_batch(100, "after beat-0 tlast"));
      wait_settled();
-@@ -1518,29 +1673,76 @@
+@@ -1518,29 +1676,76 @@
      wait_settled();
      read_expect(ADDR_TOKEN_COUNT, 601);
  

@@ -14,19 +14,19 @@ rosetown_ecr,synth_cells,56682
 rosetown_ecr,timed_endpoints,67068
 rosetown_ecr,wire_length_um,562638
 rosetown_ecr_1ghz,bench_batch_cycles,9263
-rosetown_ecr_1ghz,cell_area_um2,11194.2
+rosetown_ecr_1ghz,cell_area_um2,11296.9
 rosetown_ecr_1ghz,core_area_um2,42560.9
 rosetown_ecr_1ghz,die_area_um2,43481.6
 rosetown_ecr_1ghz,excepted_endpoints,4376
 rosetown_ecr_1ghz,exceptions,14
-rosetown_ecr_1ghz,hold_slack_ns,0.006637
+rosetown_ecr_1ghz,hold_slack_ns,0.006796
 rosetown_ecr_1ghz,max_delays_ns,19
 rosetown_ecr_1ghz,period_ns,1
-rosetown_ecr_1ghz,power_mw,91.8316
-rosetown_ecr_1ghz,setup_slack_ns,0.039884
+rosetown_ecr_1ghz,power_mw,91.7059
+rosetown_ecr_1ghz,setup_slack_ns,0.040116
 rosetown_ecr_1ghz,synth_cells,57124
 rosetown_ecr_1ghz,timed_endpoints,67083
-rosetown_ecr_1ghz,wire_length_um,555601
+rosetown_ecr_1ghz,wire_length_um,556136
 rosetown_ecr_eco1,bench_batch_cycles,9222
 rosetown_ecr_eco1,cell_area_um2,11158.9
 rosetown_ecr_eco1,core_area_um2,42560.9
