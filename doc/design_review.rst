@@ -235,9 +235,10 @@ tail rule. Rows G1 to G3 come from this review.
        and the chains no longer hold every ``clk_core`` flop, against the interface's section "Test mode" and the
        plan's rule that only the reset synchronizers are left out.
      - minor
-     - The ECO stitches the spare scan flop into a ``clk_core`` chain in metal, between two flops of the ingress
-       control, with its SE on the chain's enable net, and clocks it from the nearest ``clk_core`` leaf net. Scan
-       patterns must be generated on the ECO's netlist.
+     - The ECO stitches the spare scan flop into a ``clk_core`` chain in metal, in the link right after the ready
+       register (chain 3, which grows from 2,259 to 2,260 flops), with its SE on the ready register's enable net,
+       and clocks it from the ready register's ``clk_core`` leaf net. Scan patterns must be generated on the ECO's
+       netlist.
      - The scan shift simulation of the ECO's netlist with that chain one flop longer, which fails if the flop is
        left out. Sign-off's clock tree and hold checks for the new clock pin.
    * - G2
@@ -269,4 +270,13 @@ tail rule. Rows G1 to G3 come from this review.
 What has been run for ECO 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section will be filled in once the patched bench and the ECO's layout have run.
+The patched bench fails on the grade's RTL in ``test=registers`` (ID version 1) and ``test=malformed`` (the tail
+taken as a batch) and passes on the patched RTL in all twelve runs, which cover tails of 1, 2, 7, 100, 2,055 and
+2,101 beats, PAUSE during a tail, a ``tlast`` on beat 0 of a tail and a beat in the first cycle after one, as G3's
+test needs. The bench's malformed run resets the core in 70 chosen cycles of a drop; ``make eco2-reset-sweep`` runs
+it once more with a core reset in each of the 1,411 cycles from the overrun beat to the one after the tail's
+``tlast`` beat, and passes (run record "Functional ECO 2"). For G1, the chain trace of the ECO's netlist puts the
+drop flop in chain 3 right after the ready register, and the gate-level scan shift simulation of all eight chains
+passes with that chain at 2,260 flops; the same trace on the base's netlist, where the spare flop is idle, fails.
+Sign-off's clock, timing and equivalence checks pass on the ECO's layout. G2 is not covered by a test, as its row
+says.

@@ -303,6 +303,50 @@ whose budget did not change, asks up to 104 ps more setup at SS, well inside its
 rose by 13.3 ps at SS and 7.6 ps at FF. The SS model's hold on ``m_axis_tready`` equals the grade's own path
 (229.8 ps), so the read-back miss of the 850 MHz views does not appear here.
 
+Revision B of the 1.0 GHz grade (functional ECO 2)
+--------------------------------------------------
+
+Revision B is functional ECO 2, made in metal alone on the grade laid out again with spare cells (Rosetown-ECR plan,
+sections "Spare cells" and "Functional ECO 2: overrun tail"). The base carries 38 clusters of spare cells named
+``spare_*``; the ECO uses eight of them, and every other spare stays tied, with its outputs open. Revision B drops an
+overrun's tail up to the sender's next ``tlast`` and reads ID version 2 (0x45430802); the interface's section "Overrun
+tail (from functional ECO 2)" gives the rules. Sign-off's ``frozen`` check holds its base layers, ports, pins, pin
+order and outline to the grade with spares, and that layout's own ``frozen`` check holds ports, pins, pin order and
+outline to release 1.1. ``make views`` builds its views into ``build/eco2/views`` and ``make views-check`` reads them
+back; all 23 read-back checks pass (run record "Functional ECO 2").
+
+=================================== ================================================================================
+Item                                What differs from release 1.2's grade at the boundary
+=================================== ================================================================================
+outline, pins, pin order            nothing
+behaviour                           an overrun's tail is dropped; ID version 2
+registers                           one more ``clk_core`` flop, the drop flop, reset by the core reset
+clock tree                          laid out anew with the spares (``clk_core`` skew at SS 62.3 ps late, 50.8 ps
+                                    early, port registers within 20.4 ps of the mean)
+scan                                eight chains; chain 3 is one flop longer (2,260), with the drop flop right after
+                                    the ready register, so patterns must be generated on revision B's netlist
+views                               GDS, LEF, Liberty for ``func`` at SS, TT and FF and ``shift`` at SS, netlist,
+                                    SPEF and SDC, from the ECO's own database
+=================================== ================================================================================
+
+The models' port figures, each the worst at the first point of its table, from ``grade/port_timing.py`` on the
+views of release 1.2's grade and of revision B:
+
+============ ============= ================ ================ ================ ================
+Model        Ports         Setup, 1.2 and   Hold, 1.2 and    Clock to output, Clock to output,
+                           revision B       revision B       least            most
+============ ============= ================ ================ ================ ================
+``func`` SS  streams       92.3, 130.4 ps   229.8, 198.2 ps  437.2, 397.1 ps  664.8, 621.0 ps
+``func`` SS  register port 400.5, 417.8 ps  12.6, 12.2 ps    181.4, 182.7 ps  389.8, 358.4 ps
+``func`` FF  streams       26.9, 50.9 ps    145.4, 134.5 ps  247.6, 224.8 ps  388.7, 374.1 ps
+``func`` FF  register port 182.2, 189.2 ps  15.8, 15.3 ps    95.7, 96.2 ps    202.3, 182.0 ps
+``shift`` SS scan          91.8, 102.9 ps   188.2, 160.1 ps  185.6, 189.3 ps  777.8, 723.5 ps
+============ ============= ================ ================ ================ ================
+
+The new layout's stream inputs ask up to 38.1 ps more setup at SS and its outputs come out up to 43.8 ps earlier,
+from the new clock tree; sign-off times both layouts against the same port budgets, and both pass. A top built on release 1.2's grade models should be
+timed again with revision B's.
+
 Known behaviours
 ----------------
 
@@ -315,6 +359,10 @@ Known behaviours
   reset then undid, up to three ``clk_reg`` cycles (15 ns) after the reset ended. Configuration written before a
   core reset must still be written again after it.
 * STATUS.OUTPUT stays 1 for a few hundred cycles after a short batch, while the offset pass covers all eight slices.
+* From functional ECO 2 (revision B of the 1.0 GHz grade), the beats after an overrun up to and including the
+  sender's next ``tlast`` beat are taken and dropped. STATUS does not show that a tail is being dropped, so a sender
+  that stops inside a tail must end it with a ``tlast`` beat, or the core must be reset, before its next batch.
+  Releases 1.0 to 1.2 take the tail as a new batch.
 * ``m_axis_tdata`` bits 110 to 127 are always 0, ``reg_addr[1:0]`` is not read, and ``scan_out`` is 0 in functional
   mode.
 

@@ -852,6 +852,138 @@ read +39.7 ps (ideal clocks), the clock-tree stage +33.7 ps and global route +26
 layout was routed. The figures of the routed layout are in the run record "1.0 GHz grade". It met, so no second
 attempt was made.
 
+Spare cells
+-----------
+
+Release 1.2's grade has no spare cells, so any fix after it needs new base layers. Revision B's base is the grade
+laid out again with spare cells, placed by a stage of the flow right after global placement (``3_2_spares``), so
+that a late fix can be made in metal alone. The rest of the flow, its settings and the grade's limits are unchanged.
+
+Kinds
+~~~~~
+
+The kinds come from the approved list, one drive strength each, in RVT. The list has no multiplexer, so a mux is
+built from an AOI22 and an inverter, or from NANDs.
+
+======================= ======= ==================================================================================
+Kind                    Count   Fix it serves
+======================= ======= ==================================================================================
+``INVx1``               3       an inverted term, an output polarity, a gate's complement (ECO 1 used 2)
+``BUFx2``               1       a long new net, or a load moved off a busy net
+``NAND2x1``             3       AND and OR terms, the usual gate of a one-term change (ECO 1 used 1, and 2 AND2s)
+``NOR2x1``              3       the same in the other polarity, a gate on a handshake
+``AOI21x1``             1       set and clear of a state bit, an AND-OR term (ECO 1 used one AO21)
+``OAI21x1``             1       an OR-AND term or a hold term (ECO 1's OA222 and NOR3 were such terms)
+``AOI22x1``             1       a two-way mux or select with an inverter
+``XOR2x1``, ``XNOR2x1`` 1 each  a compare, a parity, an inverted bit
+``SDFHx1``              2       a new state bit or pipeline flop, joined into a scan chain (ECO 1 used 2)
+``DFFASRHQNx1``         1       a synchronizer stage or a flop with an asynchronous reset (ECO 1 used 2)
+``TIELOx1``, ``TIEHIx1`` 1 each  the cluster's own ties for the spares' inputs, and a constant for a fix
+======================= ======= ==================================================================================
+
+ECO 1, a fix in one unit, took 12 cells: 4 flops, 2 inverters, 4 two-input gates and 2 complex gates. One cluster
+holds 16 gates and 3 flops, so a fix of that size fits in one cluster and its neighbour. More flops would cost area
+for little: a fix that needs more than three new state bits is a redesign, not a metal fix.
+
+Reach
+~~~~~
+
+A spare gate on a path adds a detour from the path's cells to the cluster and back, and the plan lets that cost at
+most a tenth of the 1.0 ns period, 100 ps, at the slow corner. A ``x1`` RVT output at SS has a drive resistance of
+about 6.4 kOhm, and the routed wires of the grade average 32.3 Ohm/um and 0.173 fF/um. The driver
+charging the added wire costs 6.4 kOhm x 0.173 fF = 1.11 ps/um, and the wire's own delay (0.5 rcL^2) adds 4.5 ps at
+40 um. Two legs of 40 um cost about 2 x 40 x 1.11 + 2 x 4.5 = 98 ps, so the reach is 40 um from every register to
+its nearest cluster.
+
+Placement
+~~~~~~~~~
+
+The clusters lie on a grid over the core, whose pitch, 37.3 um by 32.7 um, divides the core into 7 columns and 5
+rows, with a cluster centre in the middle of each cell of the grid. A register is at most half a pitch each way
+from a centre, 18.65 + 16.35 = 35 um, which leaves 5 um for moving a cluster to the nearest free rows. Three more
+centres go where late fixes are likeliest, at the mean place of the registers of the register port and file (the
+register map and the ID), of the ingress control (ready, batch state, token count and error flags, where ECO 2 falls)
+and of the inversion control. The stage finds each cluster's place by query of the database: the nearest spot,
+within 20 um of its centre, where three stacked rows are free of fixed cells (taps and earlier clusters) for the
+cluster's width. The rows already stop at the macros' halos, so no cluster lands in a halo. A centre whose spot lies
+within 12 um of an earlier cluster is dropped. The placed logic over a cluster is moved off it by the detailed
+placement that follows. That makes 38 clusters of 18 cells and 2 ties, 760 cells.
+
+Each spare is placed FIRM and named ``spare_NN_kind_I`` (the ties ``spare_NN_tielo_0`` and ``spare_NN_tiehi_0``,
+on the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``). Its
+inputs are tied through the cluster's tie cells (a flop's D, SI and SE low, its clock low, an asynchronous flop's
+set and reset inactive), its outputs are open, and the spare gates and the tie nets are marked dont_touch, so that
+repair, resizing and removal leave them. The flops are left free of dont_touch, since the clock tree builder stops
+on a dont_touch flop, and their tied clocks keep them out of the tree. The flow then goes on to detailed placement and
+the clock tree as before. With their clocks tied the spare flops are in no scan chain until a fix
+uses one; the floorplan and scan chain checks leave them out and count them. A spare's inputs leave their tie
+net when a fix takes it, and its dont_touch mark is lifted for the edit.
+
+Figures
+~~~~~~~
+
+These are from the own checks of the grade with spares (run record "Spare cells"). The spares are 760 cells, 1.13%
+of the 67,435 cells of the design without them (68,195 with them), and 100.84 um2, which raises the core's
+utilization from 54.44% to 54.68%. No spare is SLVT, so the SLVT share is 8.8% of the cells without them and 8.7%
+with them. The farthest register is 34.6 um from a cluster.
+
+Functional ECO 2: overrun tail
+------------------------------
+
+From release 1.0 an overrun (beat 1 of token 1,023 without ``s_axis_tlast``) ends the batch, and the next beat is
+taken as token 0 of a new batch, so the tail becomes a batch that a receiver can't tell from a real one. Functional
+ECO 2 drops every accepted beat after an overrun up to and including the next beat with ``tlast``, and raises the ID
+version to 2, on revision B of the 1.0 GHz grade. The interface's section "Overrun tail (from functional ECO 2)"
+gives the rules. The change is made on the routed database of the grade with spares, in metal alone: it only
+reconnects pins of existing and spare cells and routes the changed nets.
+
+Mechanism
+~~~~~~~~~
+
+One new state bit, ``drop_q`` in the ingress, is set by the ERR_OVERLONG pulse and cleared by a beat with ``tlast``
+that the pins hand over (``s_axis_tvalid & ready_q & s_axis_tlast``), and a core reset clears it. While it is set
+the ingress takes no beat: ``accept`` is ``s_axis_tvalid & ~drop_q & ready_q``, so a dropped beat counts no token,
+opens no batch, enters no register and sets no flag, while ``s_axis_tready`` still follows ``ready_q`` and the tail
+is taken from the pins. The ERR_OVERLONG pulse comes two edges after the overrun beat, while ``s_axis_tready`` is
+still low for the overrun batch's heap release, so no beat is taken before the drop starts. The ID constant's low byte
+becomes 0x02.
+
+The flop's QN is the drop, so its D takes the complement of the next state:
+
+* ``clear_low = NAND(s_axis_tvalid, s_axis_tlast)``
+* ``keep_low = OAI21(clear_low, ~ready_q, drop)``, low while the drop holds
+* ``next = AOI21(~err_overlong, keep_low, core reset)``, that is ``~rst & (err_overlong | drop & ~clear)``
+* ``D = INV(next)``
+
+The handshake's inverter of ``ready_q`` is replaced by a NOR of ``~ready_q`` and the drop, which gives
+``ready_q & ~drop`` to the handshake gate; the old inverter stays in place and drives nothing. The ``s_axis_tready``
+gate and the clear term keep ``ready_q`` itself, so the pin path from ``s_axis_tvalid`` to the ready register, the
+grade's worst input path, gains no gate. For the ID, read data bit 0's ID term is tied inactive at a cluster's tie-high
+cell, and bit 1's OR gate gets the ID term through a NAND and an inverter.
+
+Cells
+~~~~~
+
+============================================ ============= ===== ===============================
+Function                                     Spare kind    Count Cluster (distance from anchor)
+============================================ ============= ===== ===============================
+``drop_q``                                   ``SDFHx1``    1     ingress control (3.0 um)
+``clear_low``                                ``NAND2x1``   1     grid (13.2 um)
+``keep_low``                                 ``OAI21x1``   1     ingress control (3.2 um)
+next state                                   ``AOI21x1``   1     ingress control (6.5 um)
+D input                                      ``INVx1``     1     ingress control (3.8 um)
+handshake ``ready_q & ~drop``                ``NOR2x1``    1     grid (14.2 um)
+ID bit 1 term                                ``NAND2x1``   1     register port (9.8 um)
+the same, inverted                           ``INVx1``     1     register port (10.9 um)
+ID bit 0 term tied inactive                  tie-high      (1)   register port, a tie already there
+============================================ ============= ===== ===============================
+
+Eight spare cells are used, from three clusters, and 22 nets gain or lose pins and are routed again. The drop flop
+is clocked from the ready register's ``clk_core`` leaf net and joins chain 3 right after the ready register, on its
+scan enable net, so that chain grows from 2,259 to 2,260 flops and the rule that only the reset synchronizers are
+left out of the chains still holds. Scan patterns must be generated on the ECO's netlist. The run record
+"Functional ECO 2" gives the layout's figures.
+
 Estimates
 ---------
 

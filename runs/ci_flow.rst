@@ -7,8 +7,10 @@ each step of a lane after the one before:
 
 * the function lane, on six sign-off jobs: ``make function`` (sign-off's lock, design, bench, coverage and mutant
   checks of release 1.0), ``make survivor-props survivor-props-fails`` (the premise checks for the surviving mutants
-  and their failing cases, run record "Mutant proofs and patience"), and ``make eco1-function eco1-bench-fails``
-  (the same sign-off checks of functional ECO 1's patched design, and its bench sweep failing on release 1.0's RTL);
+  and their failing cases, run record "Mutant proofs and patience"), ``make eco1-function eco1-bench-fails``
+  (the same sign-off checks of functional ECO 1's patched design, and its bench sweep failing on release 1.0's RTL),
+  and ``make eco2-ci eco2-bench-fails`` (sign-off's lock, design and bench checks of functional ECO 2's patched
+  design, and its bench failing on the grade's RTL);
 * the flow lane, on eight threads: ``make ci-flow`` (release 1.0's restricted views, synthesis, floorplan with the
   power grid and scan swap, stitching, global placement, the approved-list check of every netlist and layout, the
   constraint check of both modes, equivalence of the global placement netlist with the RTL, the early sign-off run
@@ -18,7 +20,10 @@ each step of a lane after the one before:
 
 The rest of the layouts, the own checks on the final netlists and databases and their failing cases run with every
 ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input on every full run,
-though not on every landing.
+though not on every landing. So do the coverage and mutant checks of functional ECO 2's patched design (in its full
+sign-off run), the run of its bench with a core reset in every cycle of a drop (``make eco2-reset-sweep``, in
+``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
+checks alone.
 
 Two lanes with the 1.0 GHz grade, b81422d
 -----------------------------------------

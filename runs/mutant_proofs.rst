@@ -166,6 +166,12 @@ the same: 25 of 30 (83.3%) and 15 of 20 in the control draw, the same five survi
 ``prlimit --cpu=20`` and 12 under ``--cpu=30``, empty proof logs for 2, 8, 13, 16 and 30, and analysis 13 again ending
 with its miter asserted in frame 0 (0.30 s). The row stays a ``tool:`` row.
 
+After the bench gained its case for the grade's mutant 22 (a replacement that stays at the root, run record "Mutant
+22 of the 1.0 GHz grade"), the machine's notes asked again for every ``tool:`` row to be tried. The check of release
+1.0's configuration ran once more with signoff 1.6d on the bench of 085cd1f (``signoff run signoff/rosetown_ecr.toml
+--only mutants --out build/signoff/mutants10 -j 6``, 350 s): 25 of 30 again, the same five survivors, and the proof
+logs of 2, 8, 13, 16 and 30 empty again. The new case catches none of them, and the row stays a ``tool:`` row.
+
 Functional ECO 1's configuration draws its own sample from the patched RTL. There 26 of 30 were caught (86.7%),
 and the survivors were 3 (bank 7's end mark stuck at 1, the same change as 2 here), 13, 16 and 30, so the ECO's
 check passes on its draw and not through a new test (run record "Functional ECO 1").

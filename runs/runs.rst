@@ -55,6 +55,9 @@ release 1.1's layout at   (timing
 c654993
 clean clone for release   sign-off  +39.9 ps         0                +6.6 / +6.6 ps none     0       42,561 (9,030)
 1.2, 5e4d9d9 (grade)
+grade with spare cells,   sign-off  +40.1 ps         0                +6.8 / +6.8 ps none     0       42,561 (9,030)
+2ee4cde
+ECO 2 in metal, b1334b2   sign-off  +40.1 ps         0                +6.8 / +6.8 ps none     0       42,561 (9,030)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -70,7 +73,9 @@ the new bound from ``rst_core_n`` to ``reg_ack``. The 1.0 GHz rows are timed at 
 is release 1.1's routed database against the grade's constraints (run record "1.0 GHz baseline"), and the grade's
 attempt 1 is the design laid out anew from synthesis at 1.0 ns, whose sign-off fails only its mutant score, listed
 (run record "1.0 GHz grade"). The clean clone of 5e4d9d9 rebuilt it, release 1.0 and ECO 1 with the same DEFs and
-figures (run record "Release 1.2"). The turned-macro runs
+figures (run record "Release 1.2"). The grade with spare cells is the grade laid out again with 38 clusters of
+spares after global placement (run record "Spare cells"), and ECO 2 is functional ECO 2 made in metal on it (run
+record "Functional ECO 2"); both gave SIGNOFF PASS. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
@@ -99,3 +104,10 @@ Records
 * "1.0 GHz baseline": release 1.1's database timed against the grade's constraints, and its path classes.
 * "1.0 GHz grade": the grade's attempt, its sign-off, mutants, own checks, one-cycle paths and views.
 * "Release 1.2": the clean-clone sign-off run of all three configurations, the grade's release run and CI.
+* "Mutant 22 of the 1.0 GHz grade": what the grade's surviving mutant changes at the ports, and the bench case that
+  catches it.
+* "Spare cells": the grade laid out again with spare cells, its stages, own checks with and without the spares, and
+  its sign-off.
+* "Functional ECO 2": the bench failing on the grade's RTL, the reset sweep, the ECO in metal, and its sign-off and
+  own checks.
+* "Release 1.3": the clean-clone sign-off run of all four configurations, the release runs and CI.
