@@ -878,7 +878,7 @@ Kind                    Count   Fix it serves
 ``XOR2x1``, ``XNOR2x1`` 1 each  a compare, a parity, an inverted bit
 ``SDFHx1``              2       a new state bit or pipeline flop, joined into a scan chain (ECO 1 used 2)
 ``DFFASRHQNx1``         1       a synchronizer stage or a flop with an asynchronous reset (ECO 1 used 2)
-``TIELOx1``, ``TIEHIx1`` 1 each  the cluster's own ties for the spares' inputs, and a constant for a fix
+TIELOx1, TIEHIx1         1 each  the cluster's own ties for the spares' inputs, and a constant for a fix
 ======================= ======= ==================================================================================
 
 ECO 1, a fix in one unit, took 12 cells: 4 flops, 2 inverters, 4 two-input gates and 2 complex gates. One cluster

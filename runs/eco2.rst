@@ -142,8 +142,8 @@ gate-level scan shift           SCAN SHIFT PASS on all eight chains
 four-state reset                XPROP PASS, ID reads 0x45430802
 spare cells                     38 clusters pass, 8 spare cells in use, farthest register 34.6 um
 reset sweep                     1,411 core resets, PASS
-equivalence with the patched    proved, on the copy with the drop flop renamed and its stored value inverted
-RTL
+equivalence with the patched    proved, on the copy with the drop flop renamed and its stored value
+RTL                             inverted
 =============================== ======================================================================
 
 The first run of the checks failed the four-state reset on the ID read (0x45430802 against the bench's 0x45430801),
