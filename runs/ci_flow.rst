@@ -25,6 +25,20 @@ sign-off run), the run of its bench with a core reset in every cycle of a drop (
 ``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
 checks alone.
 
+ECO 2's checks in the function lane, 4581584
+--------------------------------------------
+
+From a fresh clone with an empty home folder and an empty environment apart from ``PATH``, as below, ``.ci/run``
+passed in 1,077 s (18.0 minutes), against the aim of 20, with two ``--release`` sign-off runs on four jobs each (the
+grade's and ECO 2's, run record "Release 1.3") sharing the machine for all of that time. The function lane now ends
+with ECO 2's lock, design and bench checks (sign-off PARTIAL, 2 passed, lock not applicable in the clone) and its
+bench on the grade's RTL, which failed as it should::
+
+    fail run/test=registers,seed=7: BENCH FAIL (6 errors), after: ERROR 418000 ps: ID reads 45430801, expected 45430802
+    fail run/test=malformed,seed=9: BENCH FAIL (23999 errors), after: ERROR 30685000 ps: overrun tail beat 18 held with CONTROL.PAUSE clear
+
+Per-step times were not taken.
+
 Two lanes with the 1.0 GHz grade, b81422d
 -----------------------------------------
 
