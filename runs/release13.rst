@@ -6,8 +6,7 @@ cells") and functional ECO 2 made in metal alone on it (run record "Functional E
 ECO 1 stay as they were, and release 1.2's grade layout, without spares, still rebuilds from these sources. Its runs
 were made on 80fb668, whose RTL, patches, bench, constraints, flow, scripts and sign-off configurations are those
 that the tag ``v1.3`` carries. The commits after 80fb668 up to the tag change only ``tools/log_excerpts.rst``,
-``README.rst`` and files in ``runs/``. The tag names the commit that adds this record, and the README names it by
-its hash.
+``README.rst`` and files in ``runs/``. The tag names commit ddc0676, which added this record.
 
 Clean clone, ``make signoff``
 -----------------------------
