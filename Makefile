@@ -480,3 +480,6 @@ include grade/spares.mk
 
 # Functional ECO 2 in metal alone on the grade's spare cells
 include eco/eco2.mk
+
+# The compact outline: release 1.1's function at 65% starting utilization, with spare cells
+include compact/compact.mk

@@ -105,7 +105,9 @@ if {$start_core <= 0 || $start_cells <= 0} {
 }
 set start [expr {($start_cells + $start_macros) / $start_core}]
 set over [expr {$start > $utilization + 0.04}]
-result [expr {$start >= $utilization - 0.02 && !$over}] \
+# A floor in the settings, where they give one, replaces the tolerance below the target
+set floor [expr {[info exists utilization_floor] ? $utilization_floor : $utilization - 0.02}]
+result [expr {$start >= $floor - 1e-9 && !$over}] \
     [format "starting utilization %.1f%% in %s (cells and taps %.1f um2, macros %.1f um2, core %.1f um2) against %.0f%%" \
         [expr {100 * $start}] [file tail $start_def] $start_cells $start_macros $start_core \
         [expr {100 * $utilization}]] [expr {$over ? "" : "utilization"}]
@@ -170,10 +172,12 @@ foreach first $macros {
         set gap_y [um [expr {[$b yMin] - [$a yMax]}]]
         set overlap_y [expr {min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
         set overlap_x [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])}]
-        if {$overlap_y && $gap_x >= 0 && $gap_x < $macro_channel - 1e-6 && $gap_x > 1e-6} {
+        # A gap that both macros' halos cover holds no row, and so no row without a tap
+        set rowless [expr {2 * $macro_row_halo}]
+        if {$overlap_y && $gap_x >= 0 && $gap_x < $macro_channel - 1e-6 && $gap_x > $rowless} {
             result 0 "channel of $gap_x um between [$first getName] and [$second getName]"
         }
-        if {$overlap_x && $gap_y >= 0 && $gap_y < $macro_channel - 1e-6 && $gap_y > 1e-6} {
+        if {$overlap_x && $gap_y >= 0 && $gap_y < $macro_channel - 1e-6 && $gap_y > $rowless} {
             result 0 "channel of $gap_y um between [$first getName] and [$second getName]"
         }
         if {$overlap_y && $gap_x >= $macro_channel && $gap_x < 3 * $macro_channel} {
@@ -184,7 +188,7 @@ foreach first $macros {
         }
     }
 }
-result 1 "no channel between macros under $macro_channel um"
+result 1 "no channel between macros under $macro_channel um but gaps under two halos, which hold no row"
 
 # Keep-outs at the mouths of every narrow channel
 set blockages [lmap blockage [$block getBlockages] {
