@@ -220,10 +220,10 @@ VIEW_SHIFT_CORNERS = SS
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-# The views of the delivered designs: functional ECO 1 at 850 MHz and revision B of the 1.0 GHz grade (functional
-# ECO 2 on the grade with spare cells). Release 1.0's are still built by views-release, and release 1.2's grade
-# without spare cells by grade-views.
-views: eco1-views eco2-views
+# The views of the delivered designs: functional ECO 1 at 850 MHz, revision B of the 1.0 GHz grade (functional
+# ECO 2 on the grade with spare cells) and the compact outline. Release 1.0's are still built by views-release, and
+# release 1.2's grade without spare cells by grade-views.
+views: eco1-views eco2-views compact-views
 
 views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
@@ -261,12 +261,14 @@ CHECK_VIEWS = mkdir -p $(1)/views_check; \
 	exit $$status
 
 .PHONY: views-check views-check-release views-release
-# Both deliveries' views are read back, each in full, and the target fails if either failed
-views-check: eco1-views eco2-views flow/views_check.tcl
+# The deliveries' views are read back, each in full, and the target fails if any failed
+views-check: eco1-views eco2-views compact-views flow/views_check.tcl
 	status=0; \
 	echo "Views of functional ECO 1:"; ( $(call CHECK_VIEWS,$(ECO1)) ) || status=1; \
 	echo "Views of functional ECO 2 (revision B of the 1.0 GHz grade):"; \
 	$(MAKE) --no-print-directory eco2-views-check || status=1; \
+	echo "Views of the compact outline:"; \
+	$(MAKE) --no-print-directory compact-views-check || status=1; \
 	exit $$status
 
 views-check-release: views-release flow/views_check.tcl
@@ -364,8 +366,9 @@ SIGNOFF_JOBS ?= 8
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the four configurations: release 1.0's routed design, functional ECO 1 on its database, the
-# 1.0 GHz grade with spare cells and functional ECO 2 on its database. The four layouts are built first. The sign-off
+# Full sign-off of the five configurations: release 1.0's routed design, functional ECO 1 on its database, the
+# 1.0 GHz grade with spare cells, functional ECO 2 on its database and the compact outline. The five layouts are
+# built first. The sign-off
 # runs then go SIGNOFF_PARALLEL at a time, with SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each
 # configuration follow, one configuration at a time, since their bad inputs share folders. Every run and check runs,
 # and the target fails if any of them failed. A sign-off run's own process grew to 8 to 13 GB here, so three side by
@@ -376,17 +379,17 @@ OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree
 	survivor-props-fails
 SIGNOFF_SPLIT_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-run-eco2
+SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-run-eco2 signoff-run-compact
 
 .PHONY: $(SIGNOFF_RUNS) rebuild-check rebuild-check-fails
 
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-# Sign-off of the four configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells and
-# functional ECO 2 on it), two runs at a time, then the own checks of each and the rebuild check of the earlier
-# releases' layouts. Every part runs, and the target fails if any of them failed.
-signoff: $(OUT)/final.gds eco1 grade-spares eco2
+# Sign-off of the five configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells,
+# functional ECO 2 on it and the compact outline), two runs at a time, then the own checks of each and the rebuild
+# check of the earlier layouts. Every part runs, and the target fails if any of them failed.
+signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
@@ -397,6 +400,8 @@ signoff: $(OUT)/final.gds eco1 grade-spares eco2
 	$(MAKE) grade-spares-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) rebuild-check rebuild-check-fails 2>&1 | tee build/signoff/rebuild_check.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -423,11 +428,12 @@ signoff-run-eco2: eco2
 	signoff run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco2.log 2>&1; \
 	status=$$?; cat build/signoff/eco2.log; exit $$status
 
-# The released layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1
-# (functional ECO 1) and release 1.2's 1.0 GHz grade without spare cells
+# The earlier layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1
+# (functional ECO 1), release 1.2's 1.0 GHz grade without spare cells, the grade with spare cells and functional
+# ECO 2 on it (release 1.3)
 REBUILT_DEFS = signoff/rebuilt_defs.sha256
 
-rebuild-check: $(OUT)/final.def eco1 grade
+rebuild-check: $(OUT)/final.def eco1 grade grade-spares eco2
 	sha256sum -c $(REBUILT_DEFS)
 
 # A list with one changed digit must fail
@@ -449,8 +455,8 @@ check-floorplan-final: $(OUT)/final.odb
 
 # The test command: everything CI runs on a landing, in two lanes side by side once the restricted views are built:
 # the function checks of release 1.0 and functional ECO 1, and functional ECO 2's bench with its failing case on the
-# grade's RTL, on six sign-off jobs, and the flow through global
-# placement of release 1.0 and then the 1.0 GHz grade's checks on eight threads. Within a lane the steps run one after
+# grade's RTL, on six sign-off jobs, and the flow through global placement of release 1.0, the 1.0 GHz grade's
+# checks and the compact outline's floorplan and global placement, on eight threads. Within a lane the steps run one after
 # another, and each step's output is shown together when that step ends.
 .PHONY: ci-function-lane ci-flow-lane
 ci: lib
@@ -465,6 +471,7 @@ ci-function-lane:
 ci-flow-lane:
 	$(MAKE) -j 1 --no-print-directory ci-flow
 	$(MAKE) -j 1 --no-print-directory grade-ci
+	$(MAKE) -j 1 --no-print-directory compact-ci
 
 clean:
 	rm -rf $(OUT)

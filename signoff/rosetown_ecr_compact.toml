@@ -5,10 +5,14 @@ patience = 3
 # The compact outline: release 1.1's function (release 1.0's RTL with functional ECO 1's patches) laid out again at
 # 850 MHz in a smaller outline at 65% starting utilization, with spare cells, from the patched copy build/compact/src
 # (doc/plan.rst, section "Compact outline"). Equivalence is proved against release 1.1's synthesis of the same RTL.
+# -D layout=NAME reads another build folder's layout, for trials
+[vars]
+layout = "compact"
+
 [files]
 synth = "build/eco1/synth.v"
-def = "build/compact/final.def"
-gds = "build/compact/final.gds"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 # Restricted views, built from the kit by 'make lib'
 [platform]
