@@ -27,6 +27,20 @@ rosetown_ecr_1ghz,setup_slack_ns,0.040116
 rosetown_ecr_1ghz,synth_cells,57124
 rosetown_ecr_1ghz,timed_endpoints,67083
 rosetown_ecr_1ghz,wire_length_um,556136
+rosetown_ecr_compact,bench_batch_cycles,9222
+rosetown_ecr_compact,cell_area_um2,11174.2
+rosetown_ecr_compact,core_area_um2,33886.4
+rosetown_ecr_compact,die_area_um2,34708.3
+rosetown_ecr_compact,excepted_endpoints,4376
+rosetown_ecr_compact,exceptions,14
+rosetown_ecr_compact,hold_slack_ns,0.006701
+rosetown_ecr_compact,max_delays_ns,19.176
+rosetown_ecr_compact,period_ns,1.176
+rosetown_ecr_compact,power_mw,78.4338
+rosetown_ecr_compact,setup_slack_ns,0.067821
+rosetown_ecr_compact,synth_cells,56716
+rosetown_ecr_compact,timed_endpoints,67083
+rosetown_ecr_compact,wire_length_um,577725
 rosetown_ecr_eco1,bench_batch_cycles,9222
 rosetown_ecr_eco1,cell_area_um2,11158.9
 rosetown_ecr_eco1,core_area_um2,42560.9
