@@ -280,3 +280,83 @@ drop flop in chain 3 right after the ready register, and the gate-level scan shi
 passes with that chain at 2,260 flops; the same trace on the base's netlist, where the spare flop is idle, fails.
 Sign-off's clock, timing and equivalence checks pass on the ECO's layout. G2 is not covered by a test, as its row
 says.
+
+Compact outline
+---------------
+
+The plan's section "Compact outline" was read against the requirements and the rest of the plan by a reviewer who
+had not written it, who checked its arithmetic and the first layout's floorplan, DEF and sign-off run. The outline,
+the stack of bands, the width budget, the pins on tracks and the north pin pitch held. Rows C1 to C6 come from that
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan expected 0.9% of drop from scaling release 1.1's by the smaller area, and sign-off read 3.73% on
+       VDD, all on the rail at y = 125.55 um under the slot memory. The macro's halo edge cut that rail, so the
+       grid put no via stack on it for the macro's length. The scaling argument was unsound as well, since the
+       macros draw most of the power and their power per area does not change.
+     - serious
+     - The floorplan moves the slot memory down one M4 pitch when its halo edge would cut a rail. The plan's
+       power grid section gives the cause and the figures.
+     - Sign-off's ``ir`` check on the final layout (run record "Compact outline"), and on the trial with the move
+       alone.
+   * - C2
+     - The plan's spare figures (46.6 x 36.4 um grid, 23 clusters) described a setting for which no layout had
+       been built; the layout that had been signed used a 46.5 x 36.3 um grid, which gives 33 clusters. The
+       configuration had no row in the run table, so sign-off's ``record`` check failed.
+     - serious
+     - The layout was built again with the plan's settings, signed off with ``--record``, and its run record
+       written.
+     - ``make compact-checks`` (``check-spares``: 23 clusters) and sign-off's ``record`` check in the run record
+       "Compact outline".
+   * - C3
+     - A grid centre that falls on a macro moves up to about 9 um, and the tables block the escape downwards, so
+       the farthest register lies about 46 um from a cluster, not within the 41.5 um the grid alone gives. The
+       plan's margin of 5.5 um was not there. The plan also called the cluster 18 kinds where it holds 18 cells of
+       11 kinds.
+     - minor
+     - The plan gives the stage's figure, 45.8 um against the reach of 47 um, and the cluster's make-up.
+     - ``check-spares`` on the final database: farthest register 45.7 um, reach 47 um.
+   * - C4
+     - The plan sent the inversion engine's scatter writes through a streamer write register, which the RTL does
+       not have. A slot entry goes from the write queue through two selects straight into the slot memory, about
+       80 um up and up to 100 um across, and loses the macro clock offset.
+     - minor
+     - The plan names the real path and marks it as the one to watch.
+     - Sign-off's ``slack`` check, which times every path at every corner, on the final layout. No separate
+       report of this path was made.
+   * - C5
+     - The routing estimate counted seven M2 tracks a row, one of which lies on the rail, and expected
+       congestion at the streamer channel's mouths, where the global route put none.
+     - cosmetic
+     - Six tracks a row (2.49 million um after the adjustment), and the congestion as the global routes found it,
+       in the south band and the lower heap row of the eastern columns.
+     - The global route's congestion report of each attempt (run record "Compact outline").
+   * - C6
+     - The band table did not add up to the core height; the gap's ten tracks include one at the table's edge;
+       the north pins above the slot memory can't have their registers within 20 um, as the section "Port
+       budgets" asks of every stream port; and the section said that every target holds, although the 52%
+       outline is replaced.
+     - cosmetic
+     - The table gives every band from the final layout and adds up to 145.53 um. The gap's usable tracks, the
+       20 um rule and the outline target are stated as they are. The 20 um rule was not met in release 1.1
+       either.
+     - Sign-off's port timing (``slack`` and ``clocks``) and the floorplan check on the final layout. The 20 um
+       rule itself is not checked by any run.
+
+What has been run for the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four layout attempts, each judged at placement and global route (run record "Compact outline"). The first stacked
+the lower heap row on the tables with no gap and kept 16 detailed-route violations at the heap macros' lowest pins,
+which the 0.48 um gap removed. The second failed sign-off's IR check (C1), the third mended it in a trial but
+narrowed the streamer channel to 13.968 um, and the fourth is the signed-off layout. Its own checks, the floorplan
+check's failing case with release 1.1's floorplan, and the equivalence with release 1.1's RTL all ran and passed.

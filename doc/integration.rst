@@ -347,6 +347,82 @@ The new layout's stream inputs ask up to 38.1 ps more setup at SS and its output
 from the new clock tree; sign-off times both layouts against the same port budgets, and both pass. A top built on release 1.2's grade models should be
 timed again with revision B's.
 
+Compact outline (release 1.4)
+-----------------------------
+
+Release 1.4 is release 1.1's design laid out again in a smaller outline, for a chip floorplan that needs the area
+back (Rosetown-ECR plan, section "Compact outline"). Its function, registers, ports, clocks, port budgets and scan
+chains are release 1.1's, and so is its netlist's logic: the final netlist is proved equivalent to release 1.1's
+synthesis. Like revision B's base it carries spare cells (23 clusters named ``spare_*``, all tied). ``make compact``
+builds it in ``build/compact``, ``make compact-views`` writes its views to ``build/compact/views``, and ``make
+views-check`` reads them back with the other deliveries' views.
+
+=================== ==================================================================================
+Item                Compact outline (run record "Compact outline")
+=================== ==================================================================================
+die                 235.008 x 147.690 um (34,708 um2, 20.2% less than release 1.1's 43,482 um2), the north
+                    edge the long one
+core                232.848 x 145.530 um (33,886 um2), starting utilization 65.6% in the floorplan, taps
+                    counted (65.2% by the plan's formula)
+macros              as in release 1.1, but the lower heap row stands on the token tables, 0.48 um above
+                    them, and the slot memory lies turned along the north edge from x = 34.208 to 200.808 um,
+                    its south edge at y = 126.048 um
+signal pins         390 on the north edge on M5, 97 on the west edge on M4, none on the south and east
+                    edges, in release 1.1's order
+supply pins         the M9 straps, 23 for each rail at 10 um pitch, as in release 1.1
+=================== ==================================================================================
+
+Sign-off's ``frozen`` check holds the ports and their order on each edge to release 1.1's final DEF. The pins
+themselves move, because both edges are shorter: the north pins are spread over the core's width at 0.576 to
+0.624 um (0.669 um in release 1.1) and the west pins at about 1.50 um. The table below is printed by
+``scripts/pin_groups.py`` from ``flow/pin_order.txt`` and the final DEF; it gives each group's first and last pin
+centre along its edge (x on the north edge at y = 147.690 um, y on the west edge at x = 0).
+
+===== ===================== ===== ========== ========= =====
+Edge  Pins, in order        Layer First (um) Last (um) Count
+===== ===================== ===== ========== ========= =====
+north s_axis_tdata[0:63]    M5    1.356      38.940    64
+north m_axis_tdata[31:0]    M5    39.564     58.044    32
+north s_axis_tdata[64:127]  M5    58.668     96.252    64
+north m_axis_tdata[63:32]   M5    96.876     115.356   32
+north s_axis_tvalid         M5    115.980    115.980   1
+north s_axis_tlast          M5    116.556    116.556   1
+north s_axis_tready         M5    117.180    117.180   1
+north m_axis_tvalid         M5    117.756    117.756   1
+north m_axis_tlast          M5    118.380    118.380   1
+north m_axis_tready         M5    118.956    118.956   1
+north s_axis_tdata[128:191] M5    119.580    157.164   64
+north m_axis_tdata[95:64]   M5    157.788    176.268   32
+north s_axis_tdata[192:255] M5    176.892    214.476   64
+north m_axis_tdata[127:96]  M5    215.100    233.580   32
+west  clk_core              M4    145.836    145.836   1
+west  rst_core_n            M4    144.348    144.348   1
+west  scan_en               M4    142.812    142.812   1
+west  scan_mode             M4    141.324    141.324   1
+west  scan_in[0:7]          M4    139.836    129.324   8
+west  scan_out[0:7]         M4    127.836    117.324   8
+west  clk_reg               M4    115.836    115.836   1
+west  rst_reg_n             M4    114.300    114.300   1
+west  reg_req               M4    112.812    112.812   1
+west  reg_we                M4    111.324    111.324   1
+west  reg_addr[7:0]         M4    109.836    99.324    8
+west  reg_wdata[31:0]       M4    97.836     51.324    32
+west  reg_ack               M4    49.788     49.788    1
+west  reg_rdata[31:0]       M4    48.300     1.788     32
+===== ===================== ===== ========== ========= =====
+
+What changes for the chip's floorplan:
+
+* The block's slot is 28.134 um narrower and 17.550 um shorter. The pin order is the same, so the north neighbour's
+  pins line up with ours only if it moves them to the positions above; otherwise the top routes a jog at the
+  abutment. The west pins keep their order at the tighter pitch.
+* The supply straps keep release 1.1's 10 um pitch and offset, so a top grid built for release 1.1 joins them at
+  the same pitch over the smaller width.
+* The block's timing models, abstract and SPEF are its own and must replace release 1.1's. Port budgets and the
+  clock definitions are unchanged.
+* The register map, ID (version 1), behaviour and reset rules are release 1.1's. Functional ECO 2's overrun tail is
+  not in this release.
+
 Known behaviours
 ----------------
 

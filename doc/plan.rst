@@ -984,6 +984,180 @@ scan enable net, so that chain grows from 2,259 to 2,260 flops and the rule that
 left out of the chains still holds. Scan patterns must be generated on the ECO's netlist. The run record
 "Functional ECO 2" gives the layout's figures.
 
+Compact outline
+---------------
+
+The next tape-out asks for area back, so release 1.4 lays release 1.1's design out again in a smaller outline. The
+design is release 1.1's own: release 1.0's RTL with functional ECO 1's patches, synthesized with the same script, so
+its netlist is release 1.1's synthesis and equivalence is proved against that. Every target of the specification
+holds at 850 MHz but the 52% starting utilization, which the outline replaces by at least 65%. Only the outline, the
+arrangement of the macros and the spare cells change. As for the grade, the
+changes are a patch in ``compact/`` that ``make compact-src`` applies after ECO 1's to a copy in
+``build/compact/src``, and ``make compact`` runs the flow's rules there with ``build/compact`` as the build folder
+and the spare stage on. The earlier layouts keep their own copies and rebuild to their recorded DEFs.
+
+Outline
+~~~~~~~
+
+The outline formula of the section "Outline" is used unchanged, at 65% instead of 52%. Synthesis gives 10,109.8 um2
+of cells with every flop at its scan twin's size, and the macros take 11,974.4 um2, so 65% needs a core of
+33,976 um2, 233.2 x 145.7 um at 1.6:1. The floorplan rounds the height up to whole rows and the width up to whole
+sites, which takes about 0.1 point off, so the settings ask for 65.2%. That gives:
+
+=============================== ===================== =====================
+Figure                          Release 1.1           Compact outline
+=============================== ===================== =====================
+core                            260.98 x 163.08 um    232.85 x 145.53 um
+core area                       42,561 um2            33,886 um2
+die (1.08 um margin)            263.14 x 165.24 um    235.01 x 147.69 um
+die area                        43,482 um2            34,708 um2 (-20.2%)
+starting utilization, formula   51.9%                 65.2%
+the same with the taps          52.3%                 65.6%
+=============================== ===================== =====================
+
+The floorplan check measures the start on the floorplan's DEF, taps counted, and with the outline's settings it
+fails below 65%. The goal on the die is at most 34,900 um2.
+
+Arrangement
+~~~~~~~~~~~
+
+The old arrangement stacks 105.5 um of macro height (slot memory turned, 20.33 um, two heap rows, 43.2 um, and the
+token tables, 42.0 um). With 14 um channels above and below each heap row that needs 147.5 um, and the core is
+145.5 um tall. The data flow still runs from the north edge down to the banks and back up through the slot memory,
+so we keep the order of the bands and take the height out of the one channel that carries the least logic. The lower
+heap row now stands on the token tables. Each table is the west neighbour's macro in its column, exactly below the
+lower bank's even macro, so the stack meets in a column of macros that the inversion logic and the lower bank's logic
+pass on the east side anyway.
+
+========================= ============ ==================================================================
+Band (from the north)     Height       Contents
+========================= ============ ==================================================================
+above the slot memory     0.23 um      what the macro's placement on the M4 grid leaves
+slot memory               20.33 um     turned along the north edge, centred, x 34.2 to 200.8 um; 33.1 um
+                                       beside it on each side for the input and output registers
+streamer channel          14.26 um     the streamer's memory logic, the filter and crossbar registers
+upper heap row            21.60 um     banks 0 to 3, one to a column
+queue band                25.01 um     the queues of banks g and g+4, the transport registers, the fill
+                                       compare
+lower heap row            21.60 um     banks 4 to 7
+gap                       0.48 um      ten M4 track positions, no row
+token tables              42.00 um     one at the west side of each column, with the inversion logic on
+                                       their east side (45 x 42 um a column)
+below the tables          0.02 um      the tables' own shift onto the M4 grid
+========================= ============ ==================================================================
+
+The heights are those of the final layout of run record "Compact outline" and add up to the core's 145.53 um.
+
+Across the core the four columns keep their old pattern at a pitch of 61.73 um: a bank's two macros face each
+other across 14.23 um of sift logic, and neighbouring columns meet at the macros' pinless backs across 14.06 um.
+The width needs 4 x (2 x 16.72 + 14 + 14) - 14 = 231.8 um at least, and the core has 232.85 um, so the arrangement
+has no room for a wider bank gap.
+
+The latencies are fixed in registers, so the smaller outline only shortens their hops. A lane group's pins lie
+above its column. A score crosses at most about 70 um down and 60 um across on its way to a queue over four register
+hops (input, filter, crossbar and transport registers, then the queue write), under 35 um a hop. A queue's fill
+reaches ``s_axis_tready`` in three hops (transport, combine and ready registers), and the farthest queue, bank 4's
+at the west end of the queue band, lies about 90 um across and 70 um down from the ready register at the centre of
+the north edge, 55 um a hop. At about 1.1 ps/um for a buffered wire at SS each hop costs well under 100 ps of the
+1,176 ps period. The sift step's two macros are now 14.23 um apart instead of 21.2 um, so the loop of the section
+"Loop budgets" gets shorter wires. The token tables' read-modify-write stays inside the south band. The longest new
+hop is the scatter write. A slot entry leaves the inversion engine's write queue (``g_out[k].entry``, placed in
+the south band and the queue band) and goes through the queue's head select and the streamer's address and data
+select straight into the slot memory, with no register between. That is about 80 um up and up to 100 um across,
+and the path also loses the macro clock offset of the section "Clocks and modes", so it is the one to watch in the
+sign-off timing run.
+
+The plan's rule that every stream port is registered within about 20 um of its pin (section "Port budgets") can't
+hold for the 279 or so north pins that lie above the slot memory, whose registers sit below it or beside it. That
+was so in release 1.1 as well, and the port budgets are timed by sign-off in both.
+
+Channels, keep-outs and pin access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels between macros stay either at least 14 um wide or without rows. The gap between a token table and the
+heap macro above it is 0.48 um, which both macros' 0.54 um halos cover, so it holds no row and needs no tap. The
+floorplan check passes such a gap and fails any other under 14 um. The upper heap row is placed on the row grid
+low enough that the track shift after it can't narrow the streamer channel below 14 um. Keep-outs of 3 um hold the mouths of the 14 um
+channels open as before.
+
+Orientations are those of release 1.1: the heap macros and the tables stand upright (even macros and tables
+mirrored, so their pins face east), and only the slot memory is turned. No other macro is turned, so the slot
+memory remains the one macro reached through M4 stubs, with the routing view and keep-outs of the section
+"Floorplan". A heap macro's lowest pin lies 48 nm above its lower edge, beside the macro's own VSS stripe. Standing
+directly on a table, with no gap, the router could reach that pin only by running its M4 end past the stripe, and the
+first attempt kept 16 violations at the four lower even macros. The gap gives it ten tracks below the pin. The
+tables' pins sit on M4 tracks, and their 42 um height and the gap are whole numbers of 48 nm pitches, so the heap
+pins above, at the same offset from the macro's edge, land on tracks too. Of the ten track positions in the gap the
+lowest touches the table's edge, so nine can carry a wire at the minimum spacing and seven at the wide-metal
+spacing.
+
+North edge
+~~~~~~~~~~
+
+The north edge carries the same 390 stream pins in the neighbour's order on M5, spread over the core's 232.85 um,
+which is a pin every 12 or 13 M5 tracks (0.576 to 0.624 um, 0.597 um on average, against 0.669 um in release 1.1).
+That stays well above the two tracks a pin needs. The west edge keeps its 97 pins at about 1.50 um. Ports and their
+order on each edge are held against release 1.1's final DEF by sign-off's frozen check, and the pins themselves
+move with the shorter edges.
+
+Power grid
+~~~~~~~~~~
+
+The power is the same as release 1.1's in 20% less area. The macros draw most of it (62.6 of about 78 mW at
+their stated figures), and their power per area does not change with the outline, so the drop does not scale
+with the die. What grows is the current of the logic's rails per M9 strap, by at most 43,482 / 34,708, or 1.25
+times. Release 1.1's drop was 0.72% on VSS and 0.64% on VDD, so we expected about 0.9% and 0.8%, and the grid keeps
+its straps: M9 at 10 um pitch, the thin M8 straps at 5.4 um and the 1.6 um M8 straps over the turned slot memory at
+5.4 um.
+
+The first sign-off run read 3.73% on VDD, all of it on one rail, the one at y = 125.55 um under the slot memory. The
+macro's south edge stood 0.546 um above that rail, so its 0.54 um halo edge cut the rail's 18 nm width, and the
+grid put no via stack on the rail under the macro's 167 um. The rail was then fed from its two ends only. In release
+1.1 the same gap was 0.564 um and the rail had its stacks. The floorplan now moves the slot memory down one M4 pitch
+when its halo edge would cut a rail, which puts that rail inside the halo. Sign-off then read 0.91% on VDD and 0.70%
+on VSS (run record "Compact outline").
+
+Spare cells
+~~~~~~~~~~~
+
+The outline carries spare cells as revision B's base does, with the same cluster of 18 cells of 11 kinds and two
+ties. Only the reach changes, because the detour is now a tenth of 1,176 ps. With the wire figures of the section
+"Reach", two legs of x um cost 2 x 1.11 x + 2 x 0.5 r c x^2, and 117.6 ps gives x = 47 um. The grid's pitch is 46.6
+by 36.4 um, five columns and four rows, so a register is at most 23.3 + 18.2 = 41.5 um from a centre, which leaves
+5.5 um for moving a cluster to free rows. With the three hot spots that makes 23 clusters, or 460 cells. Macros
+cover more of the core here, and a centre that falls on one moves up to about 9 um, so the margin is smaller than
+that: the spare stage puts the farthest register 45.8 um from a cluster, against the reach of 47 um. The 460
+cells are 0.69% of the 67,021 placed cells, under the 1 to 2% that is usual and the 1.13% of revision B's base,
+because the longer period gives a longer reach and so a coarser grid. Every register still has a whole cluster
+within the reach, which holds a fix of ECO 1's size, so we keep the grid that the reach gives.
+
+Routing estimate
+~~~~~~~~~~~~~~~~
+
+Release 1.1's routed wire is 562,733 um, and the same netlist should need about as much here: the macros' spacing
+barely changes and the logic bands shrink. The tracks of the core, less the macros' M1 to M4 obstructions
+(11,974 um2 of the 33,886 um2), are:
+
+===== ========= =========== =================== ==================
+Layer Direction Pitch       Area for tracks     Track length
+===== ========= =========== =================== ==================
+M2    east      6 per row   21,912 um2          487,000 um
+M3    north     36 nm       21,912 um2          609,000 um
+M4    east      48 nm       21,912 um2          457,000 um
+M5    north     48 nm       33,886 um2          706,000 um
+M6    east      64 nm       33,886 um2          529,000 um
+M7    north     64 nm       33,886 um2          529,000 um
+total                                           3,317,000 um
+===== ========= =========== =================== ==================
+
+M2 has seven tracks a row, but one lies on the rail. With the flow's 25% adjustment the router has about 2.49
+million um, so the wire fills about 23% overall and about 28% of M2 to M4. The load is not even. Over the macros only M5 to M7 pass, so east-west traffic across a column of
+macros has M6 alone. Congestion is expected in the south band, where the inversion logic, the lower banks' overflow
+and every table pin meet in 45 um between columns, and at the mouths of the streamer channel, where the crossbar
+fans out from the north pins. The global routes put it in the south band and the lower heap row of the eastern
+columns instead, and not at the streamer channel. The run record "Compact outline" gives the global route's map
+for each attempt.
+
 Estimates
 ---------
 

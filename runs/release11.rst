@@ -6,6 +6,10 @@ constraints, flow, ECO script and sign-off configurations are those that the tag
 bcaf20f to the tag change only ``README.rst``, files in ``runs/`` and ``tools/log_excerpts.rst``. The tag names
 commit c6c77c2.
 
+Functional ECO 1 (``signoff/rosetown_ecr_eco1.toml``) is release 1.0's routed database with twelve cells added so that
+``reg_ack`` never confirms an access that a core reset undid; its RTL, constraint and bench changes are patches in
+``eco/``. Release 1.1 is the 850 MHz block as delivered.
+
 Clean clone, ``make signoff``
 -----------------------------
 

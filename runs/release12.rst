@@ -8,6 +8,11 @@ number of sign-off runs that ``make signoff`` starts at a time (b81422d, below) 
 ``Makefile``, one table row of ``doc/interface.rst`` (the grade's core clock), ``README.rst`` and files in
 ``runs/``. The tag names commit d70ee49.
 
+The 1.0 GHz grade (``signoff/rosetown_ecr_1ghz.toml``) is the delivered design laid out anew from synthesis at 1.0 ns
+in the same outline and pins, for the accelerator's 8.0 Gb/s memory grade; its changes are patches in ``grade/``.
+Its routed layout is pictured in ``layout_1ghz.png`` in ``runs/``, and the 850 MHz layout, with the same floorplan,
+in ``layout.png``.
+
 Clean clone, ``make signoff``
 -----------------------------
 

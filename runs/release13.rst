@@ -8,6 +8,31 @@ were made on 80fb668, whose RTL, patches, bench, constraints, flow, scripts and 
 that the tag ``v1.3`` carries. The commits after 80fb668 up to the tag change only ``tools/log_excerpts.rst``,
 ``README.rst`` and files in ``runs/``. The tag names commit ddc0676, which added this record.
 
+The release's configurations, each with its own sign-off configuration in ``signoff/``:
+
+* release 1.0 at 850 MHz (``rosetown_ecr.toml``), the flow's layout of the RTL in ``rtl/``;
+* functional ECO 1 at 850 MHz (``rosetown_ecr_eco1.toml``), release 1.0's routed database with twelve cells added
+  so that ``reg_ack`` never confirms an access that a core reset undid; its RTL, constraint and bench changes are
+  patches in ``eco/``. This is release 1.1, the 850 MHz block as delivered;
+* the 1.0 GHz grade with spare cells (``rosetown_ecr_1ghz.toml``), the delivered design laid out anew from synthesis
+  at 1.0 ns in the same outline and pins, for the accelerator's 8.0 Gb/s memory grade, with 38 clusters of spare
+  cells placed after global placement; its changes are patches in ``grade/``. This is revision B's base;
+* functional ECO 2 (``rosetown_ecr_eco2.toml``), made in metal alone on that base's routed database with eight of its
+  spare cells: the block drops an overrun's tail up to the sender's next ``tlast`` and reads ID version 2. This is
+  revision B of the 1.0 GHz grade, release 1.3's grade as delivered.
+
+Release 1.2's 1.0 GHz grade, without spare cells, still rebuilds from these sources (``make grade``) to its
+recorded final DEF, as release 1.0's and ECO 1's layouts do (``make rebuild-check``).
+
+Layout
+------
+
+Revision B's routed layout (functional ECO 2 on the grade with spare cells), ``layout_eco2.png`` in ``runs/``: the
+2048x39 slot memory turned along the north edge under the stream pins, eight heap banks in four columns of two below
+it, each bank's two 128x64 macros facing across its logic, and the four token tables along the south edge. Streams
+enter on the north edge; the register port, clocks, resets and scan on the west. The base without the ECO is
+``layout_spares.png``, release 1.2's grade ``layout_1ghz.png`` and the 850 MHz layout ``layout.png``.
+
 Clean clone, ``make signoff``
 -----------------------------
 
@@ -92,6 +117,17 @@ Release 1.2's grade, without spare cells, is no longer signed off by ``make sign
 the run record "Release 1.2" (setup +39.9 ps and hold +6.6 ps worst, SIGNOFF OPEN on the mutant score before the
 bench's case for mutant 22), and its layout rebuilds to the same DEF.
 
+Notes on the figures, as the README gave them at the release: every own check passes on each configuration, and each
+fails on its bad input. For the grade and ECO 2 the SLVT and hold-buffer shares in brackets leave the spare and tie
+cells out. The views' read-back is not part of ``make signoff``; its figures come from the project's checkout, on the
+same final DEFs (run records "Hand-off views" and "Functional ECO 2"): 22 of 23 for release 1.0 and ECO 1, 23 of 23
+for ECO 2, and no read-back figure for the grade with spares. The base with spare cells meets timing at 1.0 GHz as
+release 1.2's grade did (+39.9 ps at SS there); the spares cost 1.13% of the cells and 0.24 points of utilization, and
+no SLVT (run record "Spare cells"). ECO 2 uses eight spare cells within 14.2 um of the logic that they join, reroutes
+22 nets and changes no cell, and its timing at 1.0 GHz is that of the base at SS (run record "Functional ECO 2").
+Release 1.1, the grade with spares and ECO 2 are signed off; release 1.0's configuration stays open on the mutant
+score alone.
+
 Release runs
 ------------
 
@@ -128,3 +164,59 @@ A fresh clone of 4581584 (the CI files of the tag) passed ``.ci/run`` with an em
 environment apart from ``PATH`` in 1,077 s (18.0 minutes, against the aim of 20), with the grade's and ECO 2's
 release runs on four jobs each sharing the machine for all of that time (run record "CI flow"). ECO 2's bench on the
 grade's RTL failed there as it should, on ``test=registers`` (ID version 1) and ``test=malformed``.
+
+At this commit ``make ci`` runs two lanes side by side after the restricted views: sign-off's lock, design, bench,
+coverage and mutant checks of release 1.0 and of ECO 1, the mutant premise checks, ECO 1's bench sweep failing on
+release 1.0's RTL, and ECO 2's lock, design and bench checks with its bench failing on the grade's RTL; and the flow
+of release 1.0 through global placement with its checks and their failing cases, equivalence and the early sign-off
+run, then the grade's lock, design and bench checks, its flow through global placement and its early run.
+
+Release history
+---------------
+
+======= ======= ======== ============================ =========================================================
+Version Commit  Tag      Configuration                Verdict
+======= ======= ======== ============================ =========================================================
+1.0     0890858 ``v1.0`` release 1.0, 850 MHz         SIGNOFF OPEN (mutants); release run FAIL on that item
+1.1     c6c77c2 ``v1.1`` functional ECO 1, 850 MHz    SIGNOFF PASS, release run PASS
+1.2     d70ee49 ``v1.2`` the 1.0 GHz grade, with 1.0  grade SIGNOFF OPEN (mutants), release run FAIL on that
+                         and 1.1 unchanged            item; 1.0 and 1.1 as before
+1.3     ddc0676 ``v1.3`` revision B of the grade      grade with spares and ECO 2 SIGNOFF PASS; release runs
+                         (spare cells and functional  PASS; 1.0 and 1.1 as before
+                         ECO 2), with 1.0 and 1.1
+======= ======= ======== ============================ =========================================================
+
+The details, clean-clone runs and release runs are in the run records "Release 1.0", "Release 1.1", "Release
+1.2" and this one.
+
+Open items at the release
+-------------------------
+
+* Mutant score, release 1.0: 25 of 30 caught (83%) against 85%, listed as a ``tool:`` row in ``signoff/pending``.
+  The sign-off command stops every survivor's proof at a CPU limit that its ``patience`` does not reach, so it
+  can't decide them (run record "Mutant proofs and patience"), and the row was tried again with the bench's new
+  case, with the same result; ``make survivor-props`` checks the premises of the arguments for 1.0's survivors in
+  simulation, with one listed miss.
+* ECO 1, the grade and ECO 2 pass their mutant checks on their own draws (26 of 30 each); their survivors are of the
+  kinds above, so these passes rest on the draws, and for the grade on one new bench case (run record "Mutant 22 of
+  the 1.0 GHz grade").
+* The bench's malformed run resets the core in 70 chosen cycles of an overrun's drop; every cycle of the drop is
+  covered only by the longer run of ``make eco2-reset-sweep`` (1,411 resets), which ``make signoff`` runs and sign-off
+  does not.
+* ECO 2's own equivalence proof with the patched RTL runs on a copy of its netlist in which the drop flop, a spare
+  scan flop that stores the complement of ``drop_q``, is renamed and its stored value inverted (the same function at
+  the ports); the netlist as it is ends with no answer (run record "Functional ECO 2"). Sign-off's ``equiv`` proves
+  the netlist itself equal to the patched synthesis.
+* The slot memory's pins are reached through M4 stubs that cover 11 nm of the macro's edge inside its outline; a
+  real SRAM must leave that strip free (run record "Outline at 52%").
+* DRC runs on 92 of the die's 459 windows a draw; the kit has no LVS deck (sign-off traces metal) and no antenna
+  rules.
+* The SRAMs have typical-only timing views and no layout: their timing, power and IR drop are estimates.
+* Sign-off's RTL comparison leaves 53 of 15,907 registers of release 1.0 to random simulation; the project's own
+  equivalence proofs with the RTL are complete.
+* SRAM clock pins arrive less than the planned 50 ps before their branch's mean; their hold is met by buffers.
+* The 850 MHz views fail 1 of 23 read-back checks, on the safe side (run record "Hand-off views").
+* ECO 1's sub-cycle window for a core reset within 3 ns of a ``clk_reg`` edge is specified but not simulated with
+  delays, and scan patterns must be generated on each delivery's own netlist.
+* Revision B's STATUS does not show that an overrun's tail is being dropped (design review row G2, not taken).
+* Power comes from a zero-delay activity run, without glitch power.

@@ -58,6 +58,14 @@ clean clone for release   sign-off  +39.9 ps         0                +6.6 / +6.
 grade with spare cells,   sign-off  +40.1 ps         0                +6.8 / +6.8 ps none     0       42,561 (9,030)
 2ee4cde
 ECO 2 in metal, b1334b2   sign-off  +40.1 ps         0                +6.8 / +6.8 ps none     0       42,561 (9,030)
+compact outline, no gap   routing   +31.6 ps         not read         +6.6 ps        none     16      33,886 (8,949)
+(not committed)                     (global route)                    (global route)          router
+compact outline, gap,     sign-off  +74.5 ps         0                +6.9 ps        none     0       33,886 (8,949)
+e9794dc                                                               (worst)
+compact outline, slot     sign-off  not run          not run          not run        none     not run 33,886 (8,949)
+memory moved, 8b89a9b     (IR only)
+compact outline, upper    sign-off  +67.8 ps         0                +6.7 ps        none     0       33,886 (8,949)
+row on grid, 422ffd7
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -75,7 +83,10 @@ attempt 1 is the design laid out anew from synthesis at 1.0 ns, whose sign-off f
 (run record "1.0 GHz grade"). The clean clone of 5e4d9d9 rebuilt it, release 1.0 and ECO 1 with the same DEFs and
 figures (run record "Release 1.2"). The grade with spare cells is the grade laid out again with 38 clusters of
 spares after global placement (run record "Spare cells"), and ECO 2 is functional ECO 2 made in metal on it (run
-record "Functional ECO 2"); both gave SIGNOFF PASS. The turned-macro runs
+record "Functional ECO 2"); both gave SIGNOFF PASS. The compact outline rows are release 1.1's design laid out again at 65% starting
+utilization (run record "Compact outline"). The first stopped at its detailed route's 16 violations, the second
+failed only its IR drop (3.73% on VDD) and the record, the third's trial was timed for IR drop alone (0.91%), and the
+fourth gave SIGNOFF PASS. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
@@ -111,3 +122,5 @@ Records
 * "Functional ECO 2": the bench failing on the grade's RTL, the reset sweep, the ECO in metal, and its sign-off and
   own checks.
 * "Release 1.3": the clean-clone sign-off run of all four configurations, the release runs and CI.
+* "Compact outline": release 1.1's design at 65% starting utilization, its four attempts, sign-off and own checks.
+* "Release 1.4": the clean-clone sign-off run of all five configurations, the compact outline's release run and CI.
