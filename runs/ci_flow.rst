@@ -16,14 +16,39 @@ each step of a lane after the one before:
   constraint check of both modes, equivalence of the global placement netlist with the RTL, the early sign-off run
   and the floorplan check, with the failing cases of the approved-list, constraint, supply and floorplan checks),
   then ``make grade-ci`` (the 1.0 GHz grade's lock, design and bench checks, the locked bench at 1.0 ns, its
-  synthesis, floorplan and global placement, and its early sign-off run).
+  synthesis, floorplan and global placement, and its early sign-off run), then ``make compact-ci`` (the compact
+  outline's synthesis, floorplan with its power grid and scan swap, stitching and global
+  placement, the floorplan check on that database with the 65% floor, and its early sign-off run).
 
 The rest of the layouts, the own checks on the final netlists and databases and their failing cases run with every
 ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input on every full run,
-though not on every landing. So do the coverage and mutant checks of functional ECO 2's patched design (in its full
+though not on every landing. The compact outline's sign-off function checks (lock, design, bench, coverage and
+mutants) are not run in CI: its design, RTL and bench are functional ECO 1's, whose function checks the function
+lane runs, and its own sign-off run in ``make signoff`` runs them on its copy. Its floorplan check's failing case
+(release 1.1's floorplan, ``make compact-floorplan-fails``) runs in ``compact-checks``. So do the coverage and mutant checks of functional ECO 2's patched design (in its full
 sign-off run), the run of its bench with a core reset in every cycle of a drop (``make eco2-reset-sweep``, in
 ``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
 checks alone.
+
+The compact outline's lane, dbe2486
+-----------------------------------
+
+From a fresh clone with an empty home folder and an empty environment apart from ``PATH``::
+
+    git clone /work/main /var/cache/rosetown/ciclone_b
+    cd /var/cache/rosetown/ciclone_b
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 1,691 s (28.2 minutes), over the aim of 20, with the clean clone's ``make signoff`` of the same commit
+(two sign-off runs at seven jobs each) and the compact outline's ``--release`` run on six jobs sharing the machine
+for all of that time, about 27 jobs on 15 cores. The flow lane now ends with ``make compact-ci``: the compact
+outline's floorplan check passed on its global placement (``PASS starting utilization 65.6% in 2_floorplan.def ...
+against 65%``, ``check_floorplan: all passed``) and its early run gave SIGNOFF PARTIAL with 4 checks passed and the
+lock not applicable in the clone. Per-step times were not taken, so how much of the 28 minutes the new steps and
+how much the shared machine cost is not known. The run on the machine alone is the one CI makes on landing.
+
+Two earlier starts on the same day were stopped and are not counted: the first was stopped by hand, and the second
+failed in its function lane because a process of the first still wrote into the reused clone folder.
 
 ECO 2's checks in the function lane, 4581584
 --------------------------------------------

@@ -67,7 +67,8 @@ detailed route         0 violations, 577,725 um of wire
 final stage            the router's extraction: +56.5 ps setup, +8.6 ps hold
 ====================== ========================================================================================
 
-Final DEF sha256 2279ed24ac51e837bd75779c59f9667ab629b5d47f54b46b6e7163a124c9f319.
+Final DEF sha256 2279ed24ac51e837bd75779c59f9667ab629b5d47f54b46b6e7163a124c9f319. The clean-clone ``make signoff`` of dbe2486 rebuilt
+it to the same sha256 and signed it off with the same figures (run record "Release 1.4").
 
 ========================== ============= ============= ============= ============= =============
 Figure                     Attempt 1     Attempt 2     Attempt 3     Attempt 4     Release 1.1

@@ -66,6 +66,8 @@ compact outline, slot     sign-off  not run          not run          not run   
 memory moved, 8b89a9b     (IR only)
 compact outline, upper    sign-off  +67.8 ps         0                +6.7 ps        none     0       33,886 (8,949)
 row on grid, 422ffd7
+clean clone for release   sign-off  +67.8 ps         0                +6.7 ps        none     0       33,886 (8,949)
+1.4, dbe2486 (compact)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -86,7 +88,8 @@ spares after global placement (run record "Spare cells"), and ECO 2 is functiona
 record "Functional ECO 2"); both gave SIGNOFF PASS. The compact outline rows are release 1.1's design laid out again at 65% starting
 utilization (run record "Compact outline"). The first stopped at its detailed route's 16 violations, the second
 failed only its IR drop (3.73% on VDD) and the record, the third's trial was timed for IR drop alone (0.91%), and the
-fourth gave SIGNOFF PASS. The turned-macro runs
+fourth gave SIGNOFF PASS, as did the clean clone of dbe2486 that rebuilt it with every earlier layout for release 1.4
+(run record "Release 1.4"). The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
