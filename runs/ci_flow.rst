@@ -30,10 +30,21 @@ sign-off run), the run of its bench with a core reset in every cycle of a drop (
 ``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
 checks alone.
 
-The compact outline's lane, dbe2486
------------------------------------
+The compact outline's lane, 081f812 and dbe2486
+-----------------------------------------------
 
-From a fresh clone with an empty home folder and an empty environment apart from ``PATH``::
+From a fresh clone of 081f812 (the tag ``v1.4``) with an empty home folder and an empty environment apart from
+``PATH``, on a machine with nothing else running::
+
+    git clone /work/main /var/cache/rosetown/ciclone_c
+    cd /var/cache/rosetown/ciclone_c
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 1,057 s (17.6 minutes), against the aim of 20. The flow lane, with the compact outline's steps at its
+end, had finished by the 14th minute, when the log was read; the function lane is still the longer. Per-step times
+were not taken.
+
+The same checks on dbe2486, from an earlier clone::
 
     git clone /work/main /var/cache/rosetown/ciclone_b
     cd /var/cache/rosetown/ciclone_b
@@ -45,7 +56,7 @@ for all of that time, about 27 jobs on 15 cores. The flow lane now ends with ``m
 outline's floorplan check passed on its global placement (``PASS starting utilization 65.6% in 2_floorplan.def ...
 against 65%``, ``check_floorplan: all passed``) and its early run gave SIGNOFF PARTIAL with 4 checks passed and the
 lock not applicable in the clone. Per-step times were not taken, so how much of the 28 minutes the new steps and
-how much the shared machine cost is not known. The run on the machine alone is the one CI makes on landing.
+how much the shared machine cost is not known.
 
 Two earlier starts on the same day were stopped and are not counted: the first was stopped by hand, and the second
 failed in its function lane because a process of the first still wrote into the reused clone folder.

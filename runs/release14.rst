@@ -106,9 +106,9 @@ CI
 --
 
 A clean clone of dbe2486 passed ``.ci/run`` in 1,691 s (28.2 minutes), over the aim of 20 minutes, with this
-release's ``make signoff`` and ``--release`` run sharing the machine (run record "CI flow"). The flow lane now ends
-with the compact outline's floorplan, global placement, floorplan check and early run. No run on the machine alone
-was made before the release.
+release's ``make signoff`` and ``--release`` run sharing the machine, and a clean clone of 081f812, the tagged
+commit, passed in 1,057 s (17.6 minutes) on the machine alone (run record "CI flow"). The flow lane now ends with
+the compact outline's floorplan, global placement, floorplan check and early run.
 
 Open items at the release
 -------------------------
