@@ -21,8 +21,10 @@ for vt in LVT RVT SLVT; do
         libraries+=("$lib/asap7sc7p5t_${group}_${vt}_SS.lib")
     done
 done
-for macro in fakeram7_128x64 fakeram_256x64 fakeram7_2048x39; do
-    libraries+=("$lib/$macro.lib")
+for macro in fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64; do
+    if [ -f "$lib/$macro.lib" ]; then
+        libraries+=("$lib/$macro.lib")
+    fi
 done
 for file in "${libraries[@]}"; do
     liberty="$liberty${liberty:+, }'$file'"

@@ -10,8 +10,11 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS.lib
     }
 }
-foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_2048x39} {
-    read_liberty $lib_dir/$macro.lib
+# The register-file derivative's views hold its heap register file in place of the 128x64 SRAM
+foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64} {
+    if {[file exists $lib_dir/$macro.lib]} {
+        read_liberty $lib_dir/$macro.lib
+    }
 }
 
 # DFFHQx4 has no scan twin; scan flops and clock gates come only from the layout and the RTL
