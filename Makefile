@@ -76,6 +76,14 @@ $(LIB)/fakeram%.lef:
 	@mkdir -p $(LIB)
 	cp $(KIT)/lef/fakeram$*.lef $@
 
+$(LIB)/fakeregfile%.lib:
+	@mkdir -p $(LIB)
+	cp $(KIT)/lib/NLDM/fakeregfile$*.lib $@
+
+$(LIB)/fakeregfile%.lef:
+	@mkdir -p $(LIB)
+	cp $(KIT)/lef/fakeregfile$*.lef $@
+
 # Routing view of the turned slot memory, its pins drawn as the stubs that the final stage adds
 STUB_OUT = 0.096
 STUB_ACROSS = 0.046
@@ -203,7 +211,7 @@ $(OUT)/final.def $(OUT)/final.v: $(OUT)/final.odb ;
 GDS_CELLS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_GDS = $(GDS_PYTHON) scripts/merge_gds.py $(KIT)/KLayout/asap7.lyt $(1) $(2) \
 	--lef $(LIB)/asap7_tech_1x.lef $(CELL_LEFS) $(foreach macro,$(MACROS),$(LIB)/$(macro).lef) \
-	--gds $(GDS_CELLS) --empty '^fakeram'
+	--gds $(GDS_CELLS) --empty '^fake(ram|regfile)'
 
 gds: $(OUT)/final.gds
 
@@ -490,3 +498,6 @@ include eco/eco2.mk
 
 # The compact outline: release 1.1's function at 65% starting utilization, with spare cells
 include compact/compact.mk
+
+# The register-file derivative: one two-port register file per heap bank, 13 macros, in a smaller outline
+include rf/rf.mk

@@ -15,8 +15,7 @@ import shlex
 import subprocess
 import sys
 
-MODELS = ["sim/cells/ICGx1_ASAP7_75t_R.sv", "sim/fakeram7_128x64.sv", "sim/fakeram7_2048x39.sv",
-          "sim/fakeram_256x64.sv"]
+CELL_MODELS = ["sim/cells/ICGx1_ASAP7_75t_R.sv"]
 TIMEOUT_S = 3600
 
 
@@ -34,7 +33,8 @@ def main():
         design = json.load(handle)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
-    files = design["files"] + MODELS + bench["files"]
+    models = CELL_MODELS + [f"sim/{macro}.sv" for macro in design["macros"]]
+    files = design["files"] + models + bench["files"]
     for path in files:
         if not os.path.isfile(path):
             print(f"FAIL bench run {name}: missing file {path}")

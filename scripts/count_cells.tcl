@@ -47,7 +47,7 @@ foreach {match type name} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+)\s+(\\\
     if {![dict exists $units $unit]} {
         dict set units $unit {cells 0 flops 0 macros 0 area 0.0 macro_area 0.0}
     }
-    if {[string match fakeram* $type]} {
+    if {[string match fake* $type]} {
         add $unit macros 1
         add $unit macro_area [dict get $area $type]
         continue

@@ -1,0 +1,37 @@
+// Behavioural model of the fakeregfile_128x64 macro for simulation, written from its Liberty view: one read port and
+// one write port with a bit mask, both on the rising edge. The kit's own Verilog model describes another macro.
+module fakeregfile_128x64 (
+  output logic [64-1:0] rdata_out,
+  input  logic [7-1:0]  raddr_in,
+  input  logic          ren_in,
+  input  logic          rclk,
+  input  logic [7-1:0]  waddr_in,
+  input  logic          wen_in,
+  input  logic [64-1:0] wdata_in,
+  input  logic [64-1:0] wmask_in,
+  input  logic          wclk
+);
+
+  logic [64-1:0] mem [128];
+
+  // The kit gives no result for a word that is read and written at one edge. The design never does it, so such an
+  // edge stops the run.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && raddr_in == waddr_in) begin
+        $fatal(1, "fakeregfile_128x64 %m: word %0d read and written at one edge", raddr_in);
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
