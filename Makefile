@@ -229,9 +229,9 @@ VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
 # The views of the delivered designs: functional ECO 1 at 850 MHz, revision B of the 1.0 GHz grade (functional
-# ECO 2 on the grade with spare cells) and the compact outline. Release 1.0's are still built by views-release, and
-# release 1.2's grade without spare cells by grade-views.
-views: eco1-views eco2-views compact-views
+# ECO 2 on the grade with spare cells), the compact outline and the register-file derivative. Release 1.0's are still
+# built by views-release, and release 1.2's grade without spare cells by grade-views.
+views: eco1-views eco2-views compact-views rf-views
 
 views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
@@ -270,13 +270,15 @@ CHECK_VIEWS = mkdir -p $(1)/views_check; \
 
 .PHONY: views-check views-check-release views-release
 # The deliveries' views are read back, each in full, and the target fails if any failed
-views-check: eco1-views eco2-views compact-views flow/views_check.tcl
+views-check: eco1-views eco2-views compact-views rf-views flow/views_check.tcl
 	status=0; \
 	echo "Views of functional ECO 1:"; ( $(call CHECK_VIEWS,$(ECO1)) ) || status=1; \
 	echo "Views of functional ECO 2 (revision B of the 1.0 GHz grade):"; \
 	$(MAKE) --no-print-directory eco2-views-check || status=1; \
 	echo "Views of the compact outline:"; \
 	$(MAKE) --no-print-directory compact-views-check || status=1; \
+	echo "Views of the register-file derivative:"; \
+	$(MAKE) --no-print-directory rf-views-check || status=1; \
 	exit $$status
 
 views-check-release: views-release flow/views_check.tcl
@@ -374,10 +376,9 @@ SIGNOFF_JOBS ?= 8
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the five configurations: release 1.0's routed design, functional ECO 1 on its database, the
-# 1.0 GHz grade with spare cells, functional ECO 2 on its database and the compact outline. The five layouts are
-# built first. The sign-off
-# runs then go SIGNOFF_PARALLEL at a time, with SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each
+# Full sign-off of the six configurations: release 1.0's routed design, functional ECO 1 on its database, the
+# 1.0 GHz grade with spare cells, functional ECO 2 on its database, the compact outline and the register-file
+# derivative. The six layouts are built first. The sign-off runs then go SIGNOFF_PARALLEL at a time, with SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each
 # configuration follow, one configuration at a time, since their bad inputs share folders. Every run and check runs,
 # and the target fails if any of them failed. A sign-off run's own process grew to 8 to 13 GB here, so three side by
 # side need about 40 GB with their tools.
@@ -387,17 +388,18 @@ OWN_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree
 	survivor-props-fails
 SIGNOFF_SPLIT_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-run-eco2 signoff-run-compact
+SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-run-eco2 signoff-run-compact signoff-run-rf
 
 .PHONY: $(SIGNOFF_RUNS) rebuild-check rebuild-check-fails
 
 layout-checks: $(OUT)/final.gds
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
 
-# Sign-off of the five configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells,
-# functional ECO 2 on it and the compact outline), two runs at a time, then the own checks of each and the rebuild
-# check of the earlier layouts. Every part runs, and the target fails if any of them failed.
-signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact
+# Sign-off of the six configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells,
+# functional ECO 2 on it, the compact outline and the register-file derivative), two runs at a time, then the own
+# checks of each and the rebuild check of the earlier layouts. Every part runs, and the target fails if any of them
+# failed.
+signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact rf
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
@@ -410,6 +412,8 @@ signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact
 	$(MAKE) eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) rebuild-check rebuild-check-fails 2>&1 | tee build/signoff/rebuild_check.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -438,10 +442,10 @@ signoff-run-eco2: eco2
 
 # The earlier layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1
 # (functional ECO 1), release 1.2's 1.0 GHz grade without spare cells, the grade with spare cells and functional
-# ECO 2 on it (release 1.3)
+# ECO 2 on it (release 1.3), and the compact outline (release 1.4)
 REBUILT_DEFS = signoff/rebuilt_defs.sha256
 
-rebuild-check: $(OUT)/final.def eco1 grade grade-spares eco2
+rebuild-check: $(OUT)/final.def eco1 grade grade-spares eco2 compact
 	sha256sum -c $(REBUILT_DEFS)
 
 # A list with one changed digit must fail

@@ -11,7 +11,7 @@ COMPACT = build/compact
 COMPACT_SRC = $(COMPACT)/src
 COMPACT_PATCHES = $(ECO1_PATCHES) compact/compact_flow.patch
 COMPACT_CONFIG = signoff/$(DESIGN)_compact.toml
-COMPACT_LINKS = Makefile checks.mk gate_sim.mk tools scripts tests sim model eco grade compact signoff
+COMPACT_LINKS = Makefile checks.mk gate_sim.mk tools scripts tests sim model eco grade compact rf signoff
 
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_SRC) OUT=$(COMPACT) SPARES=1
 

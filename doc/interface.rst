@@ -6,6 +6,10 @@ tokens of each expert, and sends every token, in token order, the list of expert
 This document gives everything that can be seen at the ports and registers, and is the reference for the testbench and
 the reference model.
 
+The compact outline (release 1.4) and the register-file derivative (release 1.5) have release 1.1's ports, register
+map and behaviour at the ports. The derivative's heap memories differ inside the block, which can change only the
+number of cycles that a batch takes, within the same bound.
+
 Ports
 -----
 

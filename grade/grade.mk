@@ -12,7 +12,7 @@ GRADE_PATCHES = $(ECO1_PATCHES) grade/grade_constraints.patch grade/grade_flow.p
 SPARES_PATCHES = $(GRADE_PATCHES) $(wildcard grade/spares_flow.patch)
 GRADE_CONFIG = signoff/$(DESIGN)_1ghz.toml
 GRADE_PERIOD_NS = 1.0
-GRADE_LINKS = Makefile checks.mk gate_sim.mk tools scripts tests sim model eco grade compact signoff
+GRADE_LINKS = Makefile checks.mk gate_sim.mk tools scripts tests sim model eco grade compact rf signoff
 
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) OUT=$(GRADE)
 

@@ -66,3 +66,63 @@ signoff-run-rf: rf
 
 rf-picture: rf
 	$(RF_MAKE) picture
+
+# Own checks of the derivative on its final netlist and database, in its copy, each with its bad input, and the
+# final netlist's equivalence with the derivative's RTL. Every check runs, and the target fails if any of them failed.
+RF_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
+	check-spares
+RF_CHECK_FAILS = check-vt-share-fails check-hold-buffers-fails check-clock-tree-fails scan-shift-fails xprop-fails \
+	check-spares-fails
+RF_EQUIV = $(RF)/final_equiv
+
+rf-checks: rf
+	status=0; \
+	$(RF_MAKE) -k $(RF_CHECKS) $(RF_CHECK_FAILS) DB=$(RF)/final.odb NETLIST=$(RF)/final.v || status=1; \
+	$(MAKE) --no-print-directory rf-floorplan-fails || status=1; \
+	$(MAKE) --no-print-directory rf-unit rf-unit-fails || status=1; \
+	$(MAKE) --no-print-directory rf-equiv || status=1; \
+	exit $$status
+
+# The floorplan check with the derivative's settings must reject release 1.1's floorplan, which starts at 52%
+rf-floorplan-fails: rf
+	! ( cd $(RF_SRC) && env OUT=$(RF) LIB=$(CURDIR)/$(RF_LIB) CHECK_DB=$(RF)/final.odb CHECK_START_DEF=$(OUT)/2_floorplan.def \
+		$(PNR_RUN) scripts/check_floorplan.tcl ) > $(RF)/check_floorplan_fails.log 2>&1
+	grep "starting utilization" $(RF)/check_floorplan_fails.log
+	grep -q "^FAIL starting utilization" $(RF)/check_floorplan_fails.log
+
+rf-equiv: rf
+	rm -rf $(RF_EQUIV) && mkdir -p $(RF_EQUIV) && cp -r $(RF)/stages $(RF_EQUIV)/
+	( cd $(RF_SRC) && env EQUIV_DB=$(RF)/final.odb OUT=$(RF_EQUIV) LIB=$(CURDIR)/$(RF_LIB) \
+		$(PNR_RUN) -log $(RF_EQUIV)/equiv_netlist.log scripts/equiv_netlist.tcl ) > $(RF_EQUIV)/equiv_netlist.out 2>&1
+	$(EQUIV_RUN) $(RF_EQUIV) $(RF_LIB) $(THREADS) $(addprefix $(RF_SRC)/,$(filter-out rtl/sram_128x64.sv,$(RTL_FILES)) \
+		rtl/regfile_128x64.sv) > $(RF_EQUIV)/equiv.log 2>&1 || { tail -20 $(RF_EQUIV)/equiv.log; false; }
+	tail -3 $(RF_EQUIV)/equiv.log
+
+# Full sign-off of the derivative's routed design, then its own checks
+rf-signoff: rf
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run-rf || status=1; \
+	$(MAKE) --no-print-directory rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
+# Hand-off views and their read-back, by the release's rules in the copy
+rf-views: rf
+	$(RF_MAKE) views-release
+
+rf-views-check: rf-views
+	$(RF_MAKE) views-check-release
+
+# What CI runs of the derivative: its synthesis, floorplan and global placement on eight threads, the floorplan
+# check there, and the early sign-off run on them
+rf-ci: rf-src rf-lib
+	$(RF_MAKE) THREADS=8 $(RF)/3_2_global.odb
+	$(RF_MAKE) check-floorplan
+	$(MAKE) --no-print-directory rf-early
+
+rf-early: rf-src rf-lib
+	$(RF_MAKE) THREADS=8 $(RF)/3_2_global.odb
+	signoff run $(RF_CONFIG) --early $(RF)/3_2_global.def --out $(RF)/early -j $(SIGNOFF_JOBS)
+
+# Unit tests of the derivative's heap bank and their bad inputs
+include rf/rf_tests.mk

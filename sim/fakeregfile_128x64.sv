@@ -13,13 +13,21 @@ module fakeregfile_128x64 (
 );
 
   logic [64-1:0] mem [128];
+  logic          armed = 1'b0;
 
-  // The kit gives no result for a word that is read and written at one edge. The design never does it, so such an
-  // edge stops the run.
+  // The kit gives no result for a word that is read and written at one edge. The design never does it once reset,
+  // so such an edge stops the run. Before that the flops hold whatever they woke up in, so the check arms at the
+  // first edge with both ports idle, which the design gives while its reset is held.
   always_ff @(posedge rclk) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
     if (ren_in) begin
       if (wen_in && raddr_in == waddr_in) begin
-        $fatal(1, "fakeregfile_128x64 %m: word %0d read and written at one edge", raddr_in);
+        if (armed) begin
+          $fatal(1, "fakeregfile_128x64 %m: word %0d read and written at one edge", raddr_in);
+        end
+        rdata_out <= 'x;
       end else begin
         rdata_out <= mem[raddr_in];
       end
