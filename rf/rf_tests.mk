@@ -43,3 +43,21 @@ rf-unit-fails: rf-src
 	! $(call RF_SIM,rf_engine_tb,$(RF_TESTS)/drain.f,+case=all +seed=1,$(RF_TESTS)/drain.log)
 	grep "write to level parity [01] lost" $(RF_TESTS)/drain.log
 	@echo "PASS rf unit fails: both bad inputs stopped their runs with the expected message"
+
+# Cycle figures of the plan's section "Register-file derivative": the workload run of the locked bench on release
+# 1.1's RTL and on the derivative's, each with probes bound into the inversion and sift engines. The bench prints
+# the batches; the probes print totals over its four batches.
+RF_CYCLE_RUNS = $(RF_TESTS)/cycles
+
+# $(call RF_CYCLE_RUN,NAME,DESIGN_JSON,PROBE_FILES)
+RF_CYCLE_RUN = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	design["bench"]["files"] = sys.argv[3:] + design["bench"]["files"]; \
+	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(2) $(RF_CYCLE_RUNS)/$(1).json $(3) && \
+	python3 scripts/bench_run.py $(RF_CYCLE_RUNS)/$(1).json $(RF_CYCLE_RUNS) $(1) +test=workload +seed=1 && \
+	grep -h "^batch . done\|^FIGURE\|^CYCLES" $(RF_CYCLE_RUNS)/$(1).log
+
+rf-cycles: rf-src $(ECO1_SRC)/design.json
+	@mkdir -p $(RF_CYCLE_RUNS)
+	$(call RF_CYCLE_RUN,release_1_1,$(ECO1_SRC)/design.json,tests/cycle_probe.sv) | tee $(RF_CYCLE_RUNS)/release_1_1.txt
+	$(call RF_CYCLE_RUN,derivative,$(RF_SRC)/design.json,tests/cycle_probe.sv tests/cycle_probe_rf.sv) \
+		| tee $(RF_CYCLE_RUNS)/derivative.txt

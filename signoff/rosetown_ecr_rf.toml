@@ -14,9 +14,11 @@ synth = "build/rf/synth.v"
 def = "build/$layout/final.def"
 gds = "build/$layout/final.gds"
 
-# Restricted views, built from the kit by 'make lib'
+# Restricted views, built from the kit by 'make lib' in the copy. The 128x64 SRAM's view is only there so that the
+# frozen check can read release 1.1's final DEF.
 [platform]
-lef = ["build/rf/lib/asap7_tech_1x.lef", "build/rf/lib/asap7sc7p5t_28_R_1x.lef", "build/rf/lib/asap7sc7p5t_28_L_1x.lef", "build/rf/lib/asap7sc7p5t_28_SL_1x.lef"]
+lef = ["build/rf/lib/asap7_tech_1x.lef", "build/rf/lib/asap7sc7p5t_28_R_1x.lef", "build/rf/lib/asap7sc7p5t_28_L_1x.lef", "build/rf/lib/asap7sc7p5t_28_SL_1x.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"]
 
 [[corner]]
 name = "SS"
@@ -114,7 +116,7 @@ reason = "the core reset's copy in clk_reg for the register port: asserted async
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "a reset's assertion passes through its synchronizer's asynchronous clear to the synchronous resets and clock-gate enables of its domain, and the core reset's copy in clk_reg reaches the register port's one sampling flop (core_seen_q) and reg_ack; the reset is held for at least four cycles of its clock, so every flop has settled by its release, which is synchronous"
+reason = "a reset's assertion passes through its synchronizer's asynchronous clear to the synchronous resets and clock-gate enables of its domain and to the heap register files' read and write enables, which it holds low, and the core reset's copy in clk_reg reaches the register port's one sampling flop (core_seen_q) and reg_ack; the reset is held for at least four cycles of its clock, so every flop has settled by its release, which is synchronous"
 
 # The derivative takes the 850 MHz block's place in a smaller outline: its ports and their order on each edge are
 # release 1.1's

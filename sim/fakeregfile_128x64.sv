@@ -36,8 +36,13 @@ module fakeregfile_128x64 (
     end
   end
 
+  // An unknown enable or address spoils the whole array, as the kit's models do
   always_ff @(posedge wclk) begin
-    if (wen_in) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int word = 0; word < 128; word++) begin
+        mem[word] <= 'x;
+      end
+    end else if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
