@@ -241,6 +241,7 @@ proc pin_side {inst} {
     return [expr {$dy < 0 ? "south" : "north"}]
 }
 set banks {}
+set files {}
 foreach inst $macros {
     set master [[$inst getMaster] getName]
     set side [pin_side $inst]
@@ -261,6 +262,13 @@ foreach inst $macros {
             }
             dict lappend banks $bank [list [um [$box xMin]] [um [$box yMin]] $side [$inst getName]]
         }
+        fakeregfile_128x64 {
+            if {![regexp {^g_bank\\?\[([0-9]+)\\?\]\.} [$inst getName] -> bank]} {
+                result 0 "register file [$inst getName] outside a bank"
+                continue
+            }
+            dict lappend files $bank [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] $side [$inst getName]]
+        }
         default {
             result 0 "unexpected macro [$inst getName] ($master)"
         }
@@ -280,6 +288,19 @@ dict for {bank pair} $banks {
     result [expr {[llength $pair] == 2 && $west_side eq "east" && $east_side eq "west" && $column == $bank % $columns
                   && ($upper ? $west_y > $partner_y : $west_y < $partner_y)}] \
         "bank $bank in column $column, [expr {$upper ? "above" : "below"}] bank $partner, macros facing each other ($west_side, $east_side)"
+}
+
+# One register file a bank, at the east side of its column with its pins facing west into the bank's logic
+set file_columns [expr {[dict size $files] / 2}]
+dict for {bank found} $files {
+    lassign [lindex $found 0] centre_x bottom side name
+    set column [expr {int(floor(($centre_x - $core_left) / ($core_width / $file_columns)))}]
+    set upper [expr {$bank < $file_columns}]
+    set partner [expr {$upper ? $bank + $file_columns : $bank - $file_columns}]
+    set partner_y [expr {[dict exists $files $partner] ? [lindex [lindex [dict get $files $partner] 0] 1] : $bottom}]
+    result [expr {[llength $found] == 1 && $side eq "west" && $column == $bank % $file_columns
+                  && ($upper ? $bottom > $partner_y : $bottom < $partner_y)}] \
+        "bank $bank: register file in column $column, [expr {$upper ? "above" : "below"}] bank $partner, pins $side (west wanted)"
 }
 
 # Pins on their edges, in the order of the pin file
