@@ -466,9 +466,10 @@ check-floorplan-final: $(OUT)/final.odb
 	env CHECK_DB=$(OUT)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The test command: everything CI runs on a landing, in two lanes side by side once the restricted views are built:
-# the function checks of release 1.0 and functional ECO 1, and functional ECO 2's bench with its failing case on the
-# grade's RTL, on six sign-off jobs, and the flow through global placement of release 1.0, the 1.0 GHz grade's
-# checks and the compact outline's floorplan and global placement, on eight threads. Within a lane the steps run one after
+# the function checks of release 1.0 and functional ECO 1, functional ECO 2's bench with its failing case on the
+# grade's RTL and the register-file derivative's bench, on six sign-off jobs, and the flow through global placement
+# of release 1.0, the 1.0 GHz grade's checks, and the compact outline's and the register-file derivative's floorplan
+# and global placement, on eight threads. Within a lane the steps run one after
 # another, and each step's output is shown together when that step ends.
 .PHONY: ci-function-lane ci-flow-lane
 ci: lib
@@ -479,11 +480,13 @@ ci-function-lane:
 	$(MAKE) -j 1 --no-print-directory survivor-props survivor-props-fails
 	$(MAKE) -j 1 --no-print-directory eco1-function eco1-bench-fails
 	$(MAKE) -j 1 --no-print-directory eco2-ci eco2-bench-fails
+	$(MAKE) -j 1 --no-print-directory rf-function
 
 ci-flow-lane:
 	$(MAKE) -j 1 --no-print-directory ci-flow
 	$(MAKE) -j 1 --no-print-directory grade-ci
 	$(MAKE) -j 1 --no-print-directory compact-ci
+	$(MAKE) -j 1 --no-print-directory rf-ci
 
 clean:
 	rm -rf $(OUT)

@@ -83,12 +83,20 @@ rf-checks: rf
 	$(MAKE) --no-print-directory rf-equiv || status=1; \
 	exit $$status
 
-# The floorplan check with the derivative's settings must reject release 1.1's floorplan, which starts at 52%
+# The floorplan check with the derivative's settings must reject the derivative's own floorplan with its die 3% wider,
+# which starts at about 63.6%, and the flow's bad floorplan, whose slot memory stands upright and whose first table
+# lies on the second. Release 1.1's floorplan can't serve here, since its SRAMs are not in the derivative's views.
 rf-floorplan-fails: rf
-	! ( cd $(RF_SRC) && env OUT=$(RF) LIB=$(CURDIR)/$(RF_LIB) CHECK_DB=$(RF)/final.odb CHECK_START_DEF=$(OUT)/2_floorplan.def \
-		$(PNR_RUN) scripts/check_floorplan.tcl ) > $(RF)/check_floorplan_fails.log 2>&1
-	grep "starting utilization" $(RF)/check_floorplan_fails.log
-	grep -q "^FAIL starting utilization" $(RF)/check_floorplan_fails.log
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		wider = lambda m: "DIEAREA ( 0 0 ) ( %d %s )" % (round(int(m.group(1)) * 1.03), m.group(2)); \
+		out = re.sub(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", wider, text, count=1, flags=re.M); \
+		assert out != text, "no DIEAREA"; open(sys.argv[2], "w").write(out)' $(RF)/2_floorplan.def $(RF)/wide_floorplan.def
+	! ( cd $(RF_SRC) && env OUT=$(RF) LIB=$(CURDIR)/$(RF_LIB) CHECK_DB=$(RF)/final.odb CHECK_START_DEF=$(RF)/wide_floorplan.def \
+		$(PNR_RUN) scripts/check_floorplan.tcl ) > $(RF)/check_floorplan_utilization_fails.log 2>&1
+	grep "starting utilization" $(RF)/check_floorplan_utilization_fails.log
+	grep -q "^FAIL starting utilization" $(RF)/check_floorplan_utilization_fails.log
+	$(RF_MAKE) check-floorplan-fails
+	grep "^FAIL fakeram7_2048x39: 1 of 1, orientations R0" $(RF)/check_floorplan_fails.log
 
 rf-equiv: rf
 	rm -rf $(RF_EQUIV) && mkdir -p $(RF_EQUIV) && cp -r $(RF)/stages $(RF_EQUIV)/

@@ -303,6 +303,22 @@ dict for {bank found} $files {
         "bank $bank: register file in column $column, [expr {$upper ? "above" : "below"}] bank $partner, pins $side (west wanted)"
 }
 
+# The register-file derivative has 13 macros: eight files upright with their pins west, four tables mirrored with
+# their pins east, and the slot memory turned
+if {[dict size $files] > 0} {
+    set found {}
+    foreach inst $macros {
+        dict lappend found [[$inst getMaster] getName] [$inst getOrient]
+    }
+    foreach {master count orient} {fakeregfile_128x64 8 R0 fakeram_256x64 4 MY fakeram7_2048x39 1 R90} {
+        set orients [expr {[dict exists $found $master] ? [dict get $found $master] : {}}]
+        set wrong [lsearch -all -inline -not -exact $orients $orient]
+        result [expr {[llength $orients] == $count && [llength $wrong] == 0}] \
+            "$master: [llength $orients] of $count, orientations [lsort -unique $orients] ($orient wanted)"
+    }
+    result [expr {[llength $macros] == 13}] "[llength $macros] macros (13 wanted)"
+}
+
 # Pins on their edges, in the order of the pin file
 set expected {north {} west {}}
 set channel [open $pin_order_file r]

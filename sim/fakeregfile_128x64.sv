@@ -17,12 +17,14 @@ module fakeregfile_128x64 (
 
   // The kit gives no result for a word that is read and written at one edge. The design never does it once reset,
   // so such an edge stops the run. Before that the flops hold whatever they woke up in, so the check arms at the
-  // first edge with both ports idle, which the design gives while its reset is held.
+  // first edge with both ports idle, which the design gives while its reset is held and in its test modes.
   always_ff @(posedge rclk) begin
     if (!ren_in && !wen_in) begin
       armed <= 1'b1;
     end
-    if (ren_in) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
       if (wen_in && raddr_in == waddr_in) begin
         if (armed) begin
           $fatal(1, "fakeregfile_128x64 %m: word %0d read and written at one edge", raddr_in);
