@@ -69,3 +69,17 @@ rosetown_ecr_eco2,setup_slack_ns,0.040116
 rosetown_ecr_eco2,synth_cells,57701
 rosetown_ecr_eco2,timed_endpoints,67087
 rosetown_ecr_eco2,wire_length_um,556286
+rosetown_ecr_rf,bench_batch_cycles,8842
+rosetown_ecr_rf,cell_area_um2,10674.2
+rosetown_ecr_rf,core_area_um2,28012.4
+rosetown_ecr_rf,die_area_um2,28760.2
+rosetown_ecr_rf,excepted_endpoints,4360
+rosetown_ecr_rf,exceptions,14
+rosetown_ecr_rf,hold_slack_ns,0.007153
+rosetown_ecr_rf,max_delays_ns,19.176
+rosetown_ecr_rf,period_ns,1.176
+rosetown_ecr_rf,power_mw,76.9466
+rosetown_ecr_rf,setup_slack_ns,0.057856
+rosetown_ecr_rf,synth_cells,53157
+rosetown_ecr_rf,timed_endpoints,66491
+rosetown_ecr_rf,wire_length_um,449249
