@@ -360,3 +360,140 @@ the lower heap row on the tables with no gap and kept 16 detailed-route violatio
 which the 0.48 um gap removed. The second failed sign-off's IR check (C1), the third mended it in a trial but
 narrowed the streamer channel to 13.968 um, and the fourth is the signed-off layout. Its own checks, the floorplan
 check's failing case with release 1.1's floorplan, and the equivalence with release 1.1's RTL all ran and passed.
+
+Register-file derivative
+------------------------
+
+The plan's section "Register-file derivative" was read against the requirements, the rest of the plan and the
+interface by a reviewer who had not written it. The reviewer worked its cases through the patched RTL, the register
+file's LEF and Liberty, the derivative's sign-off configuration and limits, the floorplan and final DEF of
+``build/rf``, and the run records. The memory map, the drain rules for two writes in one cycle, the read rule for a
+buffered word, the outline and band heights against the formula, the north and west pin pitch, the spare-cell reach
+and share, the routing arithmetic and the batch bound (8,842 cycles in the current sign-off bench, four workload
+batches from 8,792 to 8,842) held. Rows F1 to F10 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The layout in ``build/rf`` is of the RTL before the register-file ports were held idle in reset. Its
+       ``synth.v`` and ``final.def`` were written before ``rf/rf_rtl.patch`` gained ``&& !rst`` on both enables,
+       and in ``synth.v`` each file's ``wen_in`` is an OR of the two ``buffer_valid`` flops with no reset term.
+       ``make rf-equiv`` would compare that netlist with RTL that differs in reset, and it has not been run
+       (there is no ``build/rf/final_equiv``). Every layout figure of the section and the sign-off run now in
+       progress belong to that older netlist.
+     - serious
+     - Fixed. The layout was built again from the final RTL (rebuild B in run record "Register-file derivative",
+       after a second RTL change that F3's runs brought), and the section's figures come from it.
+     - ``make rf-equiv`` (equivalence proved) and sign-off's ``equiv``, ``rtl`` and every other check on the
+       rebuilt layout (run with ``--record``, 28 checks passed).
+   * - F2
+     - Sign-off's ``frozen`` check can't read its start. In the derivative's current sign-off run it ends in
+       ERROR with "unknown library cell referenced (fakeram7_128x64) for instance
+       g_bank[0].u_bank.u_even.u_macro", because ``build/eco1/final.def`` holds the 16 SRAMs and the derivative's
+       views have no 128x64 SRAM. The plan says that this check holds the ports and their order to release 1.1's,
+       but nothing checks them, and the error fails sign-off.
+     - serious
+     - Fixed. The 128x64 SRAM's LEF joins the configuration's view list, so the check reads release 1.1's final
+       DEF itself.
+     - Sign-off's ``frozen`` check, 2 of 2 items passed.
+   * - F3
+     - The section says that the derivative's function rests on sign-off's gate-level runs and that the model's
+       read-and-write check runs in them. No gate-level run has passed. The run record has 0 of 24, and the
+       ``gatesim`` of the current sign-off run read the model from before the arming change. It stops again at
+       1,000 ps with "word 127 read and written at one edge" from the all-ones start and on words 1 and 4 from
+       seeds 1 and 3. The section also says the model stops on any edge that reads and writes one word, while it
+       now stops only after its first edge with both ports idle.
+     - serious
+     - Fixed. The engine holds both ports idle in reset and in the test modes (the own scan-shift run met the
+       same stop during shift), and the model arms its check at the first edge with both ports idle. The section
+       says so.
+     - Sign-off's ``gatesim`` on the final RTL's netlists, 24 of 24, and the own ``scan-shift`` and ``xprop``
+       runs (run record "Register-file derivative verification").
+   * - F4
+     - The mask polarity has no source. The section takes a mask bit of 1 as enabling its data bit because the
+       kit's other masked memories do so, but the only other masked memory in the kit, ``fakeregfile_32x46``,
+       declares ``wmask_in`` and ignores it, and the 64x64 and 128x64 models have no mask. The model was written
+       to the same assumption, so no simulation can find it wrong. If the supplier's mask is active low, every
+       full write (mask all ones) writes nothing and a right child's first write lands in the left half.
+     - serious
+     - Open. The plan, the integration notes and the README list the polarity as an assumption for chip
+       integration to confirm with the supplier. Only the wrapper ``regfile_128x64`` would change.
+     - Not covered, and no simulation can cover it.
+   * - F5
+     - The reset paragraph says that a buffered write of the reset's first cycle may still drain. Since the
+       enables are gated with ``rst`` it can't, and a trace of one bank (below) shows expert 0's buffered level-1
+       write dropped in that cycle. The enables now follow the reset's asynchronous assertion through
+       combinational logic, so at the asserting edge a word can be read or written with an enable that changes
+       inside the macro's setup window. That is harmless, since the reset empties every heap, but the
+       configuration's reason for the reset crossings names only synchronous resets and clock-gate enables.
+     - minor
+     - Fixed in the section and in the reset crossing's reason of the derivative's configuration.
+     - The bench's ``reset_core`` and ``reset_min`` runs (sign-off ``bench``, pass), sign-off's ``crossings``
+       (pass) and the reviewer's trace.
+   * - F6
+     - Figures without a run behind them. No record gives the head waits of about 600 cycles a batch in each
+       bank, or the sweep of 329 cycles against release 1.1's 301 and the nine sweeps' 2,960 cycles. The bench
+       prints only each batch's total. The reason given for a sweep growing by 28 cycles while its reads grow
+       by 40 (fewer collisions with waiting places) is not shown either.
+     - minor
+     - Fixed. ``make rf-cycles`` binds counters into both engines for the workload run of release 1.1 and of the
+       derivative and prints the figures, which the section now gives with their counts.
+     - ``make rf-cycles``.
+   * - F7
+     - The drop inside a file assumes four cuts at every level from M4 to M9. The final DEF's stacks over the
+       files have four V4 cuts, one V5 cut (``via5_6_24_32_1_1``) and four at V6 to V8. That stack is about
+       20.4 ohm, or 1.33 mV at 65 uA, so the drop inside a file is about 1.9 mV (0.27%), not 1.3 mV. The strap
+       pairs also sit 1.88 to 2.12 um from the file middles, because the column pitch steps by 52.896 to
+       53.04 um and not by 52.92 um, so a stripe end has 1.2 to 1.45 um to spare, not 1.4 um.
+     - minor
+     - Fixed in the section (1.9 mV, 1.2 to 1.45 um to spare).
+     - Sign-off's ``ir`` check on the rebuilt layout: 0.85% on VDD, 1.00% on VSS.
+   * - F8
+     - A bank's logic doesn't fit in front of its file. A bank synthesizes to about 787 um2 of cells besides its
+       file (1,062.5 um2 in ``synth_units.rpt`` with the file's 275.2 um2), which at 65% needs about 1,200 um2,
+       while the area in front of a file is 27.72 x 33.6 = 931 um2. So the placer puts much of it beyond the
+       file (3,010 of bank 0's 4,779 cells), and its nets cross the file on M6, the only east-west layer there.
+       The estimate counts M6 over the files as free, but each file carries 88 supply stacks with 1.6 um pads on
+       M6 at both strap positions. There a pad every 0.768 um per net takes two or three of every twelve M6
+       tracks, so a crossing wire loses about a third of them. Ten of the 11 edges over the adjusted capacity lie
+       beside these files.
+     - minor
+     - Not changed. The rebuilt layout's global route has 2 edges over the adjusted capacity, both in the open
+       band, none beside a file, so no bank region was tried again (attempt 3 dropped one at placement).
+     - The global route's congestion report and the router's DRC of attempt 4 (run record "Register-file
+       derivative"). Sign-off's ``routing`` check passed on the older netlist.
+   * - F9
+     - The model hides unknown enables. On an X ``wen_in`` it skips the write, and on an X ``ren_in`` it neither
+       arms nor checks, where the kit's models corrupt the whole array. In a four-state run an unknown write
+       enable after reset would therefore go unseen at the memory.
+     - minor
+     - Fixed. The model spoils the whole array on an unknown write enable or address, and gives X read data on an
+       unknown read enable or address.
+     - The four-state reset run (``xprop``) and the unit tests pass with it. No run shows an unknown enable.
+   * - F10
+     - Small mismatches. The sift loop's pins are not "12 um apart at most", since ``rdata_out`` lies at 0.05 to
+       9.1 um, ``raddr_in`` at 19.2 to 20.0 um and ``ren_in`` at 31.5 um, so the loop spans about 31.5 um of the
+       edge. The gap from a file to the next table is 0.096 to 0.144 um, not 0.10 um. One of the 11 congested
+       edges lies in the open band, not beside a file. ``synth_units.rpt`` counts the files as bank cells (5
+       macros in its total).
+     - cosmetic
+     - Fixed in the section's text, and the units report counts every ``fake*`` macro.
+     - The floorplan check on the final layout for the gaps. The rest is text.
+
+What has been run for the register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reviewer ran one short RTL simulation of a single heap bank (bank 0 of eight, patched RTL and the project's
+model) that prints both ports every cycle. Experts 0 and 1 were filled to 63 in rising order, so every replacement
+sinks to level 5. Two replacements for different experts started 5 cycles apart and followed the section's table,
+with level 5 written before level 4 after the last step and no wait. Two for expert 0 on consecutive beats started
+8 cycles apart, because the second waited for both buffers to drain. A core reset at a sift-down's level 2 with a
+word in the odd buffer cleared it with both ports idle. The model's check never fired. The testbench was not added
+to the repository.

@@ -423,6 +423,88 @@ What changes for the chip's floorplan:
 * The register map, ID (version 1), behaviour and reset rules are release 1.1's. Functional ECO 2's overrun tail is
   not in this release.
 
+Register-file derivative (release 1.5)
+--------------------------------------
+
+Release 1.5 keeps release 1.1's function with one two-port register file per heap bank in place of the two
+single-port SRAMs, which leaves 13 macros and a smaller outline (Rosetown-ECR plan, section "Register-file
+derivative"). Its ports, register map (ID version 1), clocks, port budgets, reset rules and behaviour at the ports
+are release 1.1's. Only the number of cycles that a batch takes differs, within the same bound: 8,842 against 9,222
+in the bench's workload run. It carries spare cells (38 clusters named ``spare_*``, all tied). ``make rf`` builds it
+in ``build/rf``, ``make rf-views`` writes its views to ``build/rf/views``, and ``make views-check`` reads them back
+with the other deliveries' views.
+
+=================== ==================================================================================
+Item                Register-file derivative (run record "Register-file derivative")
+=================== ==================================================================================
+die                 213.894 x 134.460 um (28,760 um2, 33.9% less than release 1.1's 43,482 um2 and 17.1%
+                    less than the compact outline's), the north edge the long one
+core                211.734 x 132.300 um (28,012 um2), starting utilization 65.4% in the floorplan, taps
+                    counted (65.0% by the plan's formula)
+macros              eight ``fakeregfile_128x64`` (R0, pins west) at the east side of four columns, banks 0
+                    to 3 with their lower edge at y = 65.088 um and banks 4 to 7 on the core's south edge;
+                    four ``fakeram_256x64`` token tables (MY) on the south edge; the slot memory
+                    ``fakeram7_2048x39`` turned (R90) along the north edge from x = 23.744 um, its south
+                    edge at y = 112.848 um
+signal pins         390 on the north edge on M5, 97 on the west edge on M4, none on the south and east
+                    edges, in release 1.1's order
+supply pins         the M9 straps, 20 for each rail, laid in VDD and VSS pairs 4.0 um apart, a pair every
+                    10.584 um from x = 5.396 um
+=================== ==================================================================================
+
+Sign-off's ``frozen`` check holds the ports and their order on each edge to release 1.1's final DEF. The north pins
+are spread over the core's width at 0.528 or 0.576 um and the west pins at 1.344 or 1.392 um. The table below is
+printed by ``scripts/pin_groups.py`` from ``flow/pin_order.txt`` and the final DEF; it gives each group's first and
+last pin centre along its edge (x on the north edge at y = 134.460 um, y on the west edge at x = 0).
+
+===== ===================== ===== ========== ========= =====
+Edge  Pins, in order        Layer First (um) Last (um) Count
+===== ===================== ===== ========== ========= =====
+north s_axis_tdata[0:63]    M5    1.308      35.532    64
+north m_axis_tdata[31:0]    M5    36.060     52.908    32
+north s_axis_tdata[64:127]  M5    53.436     87.612    64
+north m_axis_tdata[63:32]   M5    88.188     104.988   32
+north s_axis_tvalid         M5    105.564    105.564   1
+north s_axis_tlast          M5    106.092    106.092   1
+north s_axis_tready         M5    106.620    106.620   1
+north m_axis_tvalid         M5    107.196    107.196   1
+north m_axis_tlast          M5    107.724    107.724   1
+north m_axis_tready         M5    108.252    108.252   1
+north s_axis_tdata[128:191] M5    108.828    143.004   64
+north m_axis_tdata[95:64]   M5    143.532    160.380   32
+north s_axis_tdata[192:255] M5    160.908    195.132   64
+north m_axis_tdata[127:96]  M5    195.660    212.508   32
+west  clk_core              M4    132.636    132.636   1
+west  rst_core_n            M4    131.292    131.292   1
+west  scan_en               M4    129.900    129.900   1
+west  scan_mode             M4    128.556    128.556   1
+west  scan_in[0:7]          M4    127.212    117.660   8
+west  scan_out[0:7]         M4    116.268    106.716   8
+west  clk_reg               M4    105.372    105.372   1
+west  rst_reg_n             M4    104.028    104.028   1
+west  reg_req               M4    102.636    102.636   1
+west  reg_we                M4    101.292    101.292   1
+west  reg_addr[7:0]         M4    99.900     90.396    8
+west  reg_wdata[31:0]       M4    89.004     46.716    32
+west  reg_ack               M4    45.372     45.372    1
+west  reg_rdata[31:0]       M4    43.980     1.740     32
+===== ===================== ===== ========== ========= =====
+
+What changes for the chip:
+
+* The block's slot is 49.248 um narrower and 30.780 um shorter than release 1.1's. The pin order is the same, so the
+  north neighbour's pins line up with ours only if it moves them to the positions above; otherwise the top routes
+  a jog at the abutment.
+* The supply straps come in pairs at 10.584 um, not at release 1.1's 10 um pitch with alternating nets, so a top
+  grid must be laid out again to join them.
+* The block needs the register file's views (``fakeregfile_128x64`` LEF and Liberty) in place of the 128x64 SRAM's.
+  The kit's Verilog model of the register file has other ports than its LEF and Liberty; the block's own model is
+  ``sim/fakeregfile_128x64.sv``, written from the Liberty.
+* The register file's write mask is taken as active high (a 1 writes its data bit). The Liberty does not say, so the
+  polarity must be confirmed with the memory supplier before the block is built with real views.
+* The block's timing models, abstract and SPEF are its own and must replace release 1.1's. Port budgets and the
+  clock definitions are unchanged.
+
 Known behaviours
 ----------------
 
@@ -467,3 +549,7 @@ Open items
   and their input hold is met by hold buffers. The margin is from the own checks of the same ``make signoff`` call.
 * Power is read from an activity run without cell delays, so glitch power is left out.
 * The mutant score of the whole design is 83% (25 of 30) against 85%, listed as open in ``signoff/pending``.
+* Register-file derivative: the register file's write mask is taken as active high, an assumption that the kit's
+  views can't confirm, and the register file has a typical-only timing view and no layout. Its read-and-write check
+  in simulation is armed only from the first edge with both ports idle. Its mutant score is 77% (23 of 30) against
+  85%, listed as open in ``signoff/pending``.

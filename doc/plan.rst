@@ -1158,6 +1158,357 @@ fans out from the north pins. The global routes put it in the south band and the
 columns instead, and not at the streamer channel. The run record "Compact outline" gives the global route's map
 for each attempt.
 
+Register-file derivative
+------------------------
+
+The memory supplier now offers a two-port 128x64 register file, ``fakeregfile_128x64``, with one read port and one
+write port with a bit mask, 8.36 x 33.6 um with every pin on its west edge on M4, and the 128x64 SRAM's 218 ps
+clock-to-output and 50 ps setup. One of them holds a bank's four heaps (124 of its 128 words), so release 1.5 uses
+eight of them in place of the sixteen SRAMs, 13 macros in all, and lays the block out in the smaller outline that
+this allows. The function, ports, registers, clocks, budgets and fixed latencies are release 1.1's. The changes are
+the heap memory and the logic that touches it: the wrapper ``regfile_128x64``, the sift engine, the bank that joins
+them and the inversion engine's drain reads. They are patches in ``rf/`` that ``make rf-src`` applies after ECO 1's
+and the compact outline's to a copy in ``build/rf/src``, and ``make rf`` runs the flow's rules there with
+``build/rf`` as the build folder, views of its own in ``build/rf/lib`` and the spare stage on. The earlier layouts
+keep their own copies and rebuild to their recorded DEFs.
+
+The kit's Verilog for this register file describes a single-port RAM whose ports match neither its LEF nor its
+Liberty, so ``sim/fakeregfile_128x64.sv`` is written from the Liberty, like the other macro models. It reads on the
+rising edge of ``rclk`` when ``ren_in`` is high, returns X after an edge without a read, and writes the bits of
+``wdata_in`` whose ``wmask_in`` bit is 1 on the rising edge of ``wclk``. An unknown write enable or address spoils
+the whole array. Both clocks are the bank's gated clock. The Liberty names the mask but gives neither its polarity
+nor a function, and the kit's only other masked register file ignores its mask, so the polarity is an assumption.
+The model and the engine take a 1 to enable its data bit, as masked memories usually do. If the supplier's mask is
+active low, every write of the design fails, and no simulation can show it because the model was written to the same
+assumption, so chip integration must confirm the polarity with the supplier (listed as open).
+
+Memory map
+~~~~~~~~~~
+
+A word still holds one sibling pair, the left entry in bits 25:0 and the right one in 51:26. The odd-level words of
+all four experts come first and the even-level words follow, so that the drain can read the words in address order.
+
+===== ========================== ========================================
+Level Words per expert           Word of expert e (local index)
+===== ========================== ========================================
+1     1                          21e
+3     4                          21e+1 to 21e+4
+5     16                         21e+5 to 21e+20
+2     2                          84+10e to 84+10e+1
+4     8                          84+10e+2 to 84+10e+9
+===== ========================== ========================================
+
+Words 124 to 127 are never used. The engine's elaboration stops with an error if a bank's experts would need more
+than 128 words, which is the case below eight banks, so the derivative is built for ``NUM_BANKS`` = 8 alone.
+
+Sift steps with one read and one write port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-cycle level step is release 1.1's: the pair read at the edge before arrives 218 ps into the cycle, the BF16
+children are compared with each other and with the moving entry, and the next read address leaves for the read port
+before the edge. What changes is where the writes go. A step's write is known only at the end of its compare, so it
+waits in a one-entry buffer, and there are two of them, one for each level parity. The write port drains one buffer a
+cycle, with the buffer that the current step's level write refills first, and otherwise the one of the next level's
+parity. The read port serves one read a cycle, and a new insertion's first read takes the place of the ending
+insertion's next-level read, which would be wasted.
+
+A replacement that sinks to level 5 runs like this (the insertion starts in cycle 1, and read data arrives in the
+cycle after its address):
+
+===== ======================= =========================== =========================================
+Cycle Read port               Write port                  Known at the end of the cycle
+===== ======================= =========================== =========================================
+1     level 1                                             the head beats the root
+2     level 2                                             new root
+3     level 3                                             level 1 pair, to the odd buffer
+4     level 4                 level 1 (odd buffer)        level 2 pair, to the even buffer
+5     level 5                 level 2 (even buffer)       level 3 pair, to the odd buffer
+6     next insertion's first  level 3 (odd buffer)        level 4 and level 5 pairs, to both buffers
+7     next insertion          level 4 or level 5          the next insertion's first step
+8     next insertion          the other one
+===== ======================= =========================== =========================================
+
+Only the last step of a sift-down writes two pairs in one cycle, the level of the hole and the level below it. The
+buffer of the lower level's parity then holds the write of the step before, which drains in that very cycle, and the
+other buffer is empty, because it drained in the cycle before. So the engine never waits for a buffer, where release
+1.1 waited about 480 cycles a batch in each bank (plan section "Heap banks"). After such a step both buffers are full,
+and they empty over the next cycles while the next insertion adds at most one write a cycle.
+
+A sift-up of a new entry appended at level 5 reads the parent pair in its start cycle and then one level higher each
+cycle, and writes its own pair each cycle, so the buffers alternate in the same way:
+
+===== ======================= =========================== =========================================
+Cycle Read port               Write port                  Known at the end of the cycle
+===== ======================= =========================== =========================================
+1     level 4 (parent pair)                               entry starts at level 5
+2     level 3                                             level 5 pair, to the odd buffer
+3     level 2                 level 5 (odd buffer)        level 4 pair, to the even buffer
+4     level 1                 level 4 (even buffer)       level 3 pair, to the odd buffer
+5                             level 3 (odd buffer)        level 2 pair, to the even buffer
+6     next insertion's first  level 2 (even buffer)       level 1 pair to the odd buffer, root
+===== ======================= =========================== =========================================
+
+Release 1.1 read the new entry's own pair in the start cycle too, for the sibling of a right child, from the other
+macro. With one read port that would take a second cycle, so the first write of a right child is masked to its own
+half (bits 51:26) and the sibling stays as it is in the register file. A left child has no sibling yet and writes the
+entry into both halves, so no half of a used word is ever unwritten. Every later write of an insertion writes the
+whole pair that the step before read.
+
+Read and write of one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit does not say what the register file returns when one word is read and written at the same edge. The design
+never does it, and has no bypass. An insertion reads only its own expert's words, and runs ahead of its own writes
+(a sift-down reads level L+2 while its buffers hold levels L-1 to L+1) or behind them (a sift-up reads level L-2 while
+they hold L to L+1). Buffered words of other experts have other addresses. A sift head therefore waits until its
+expert has no insertion running and no word in either buffer. Then no read meets a buffered word, and since the
+write port writes only buffered words, no edge reads and writes the same word. The drain reads the heaps only once
+the bank reports ``bank_done``, which needs both buffers empty. A drop or a root-only update touches no memory and
+keeps release 1.1's rule, waiting only while the same expert's root can still change.
+
+The rule costs the waits of a head whose expert was just inserted, 608 to 715 cycles a batch in each bank in the
+bench's workload run. Release 1.1's heads waited 2,966 to 3,173 cycles a batch in each bank in all, the derivative's
+2,573 to 2,814, so the rule costs less than release 1.1's buffer waits did. Release 1.1's bypass of a buffered word
+is gone. ``make rf-cycles`` runs the workload with counters bound into both engines and prints these figures.
+
+The rule holds once the core has been reset, in functional operation. Before the first reset the flops hold
+whatever they woke up in, and while scan shifts patterns through the engine its flops hold arbitrary values, so a
+bank could then read and write one word, with data that nothing uses. The engine therefore holds both ports idle
+while its reset is high and in the test modes (``scan_en`` or ``scan_mode``), which also keeps scan from writing the
+heaps. The model arms its check at the first edge with both ports idle and from then on stops the simulation with an
+error on any edge that reads and writes one word. This runs in every bench run of the RTL and in sign-off's
+gate-level runs of the synthesized and final netlists from random and all-ones starts, which use the same model.
+The bench asserts its reset before the second clock edge, so at most one edge goes unchecked. The engine also stops
+a simulation if a step's write would land on a buffer that still holds an undrained word. The run record
+"Register-file derivative verification" shows both checks failing on a bad input. Neither check is in sign-off's
+mutant runs, which read the RTL without assertions.
+
+A core reset clears the active insertion, both buffers and every size at its first edge, and holds both ports idle
+from its assertion, which reaches them through the synchronizer's asynchronous clear. A write still buffered then is
+dropped with the heap that the reset empties.
+
+Drain
+~~~~~
+
+A drain step now reads one word, so the inversion engine's step s reads word s for s from 0 to 123 and gets its two
+entries as entries 0 and 1, while entries 2 and 3 stay empty. The four root steps follow as before. A sweep is 128
+reads where it was 88, and in the workload run it took 329 cycles where release 1.1 took 301 (``make rf-cycles``:
+11,836 and 10,843 cycles in the heap phase over four batches of nine sweeps), since fewer entries collide with places
+still waiting in the step register. The nine sweeps of a batch then take about 2,960 cycles, 250 more than in
+release 1.1.
+
+Batch estimate
+~~~~~~~~~~~~~~
+
+The bench's workload run (1,024 tokens at C = 63, eight banks) gives 8,842 cycles for its longest batch, against 9,222
+for release 1.1 and the bound of 10,000. The drain's 250 extra cycles are more than paid for by the bank phase, which
+lost release 1.1's buffer waits. The derivative's function rests on the locked bench at RTL and on sign-off's
+gate-level runs, and on the read-and-write rule's check in every run: once the memory map changes there is no
+equivalence with release 1.1. Sign-off's ``equiv`` proves the final netlist equal to the derivative's synthesis, and
+``make rf-equiv`` proves it equal to the derivative's RTL.
+
+Outline
+~~~~~~~
+
+The derivative uses the outline formula of the section "Outline" at 65%, as the compact outline does. Its synthesis
+(``build/rf/synth.v``) gives 9,760.9 um2 of cells with every flop at its scan twin's size, and the 13 macros take
+8 x 280.9 + 4 x 702.2 + 3,387.0 = 8,443.1 um2. Together that is 18,204.0 um2, so 65% asks for a core of 28,006 um2,
+or 211.7 x 132.3 um at 1.6:1. The settings ask for 65.2%, 27,920 um2, because the floorplan then rounds the height up
+to whole rows and the width up to whole sites, which gives 28,012 um2 and 65.0%. The floorplan step of the final run
+printed these figures:
+
+=============================== ===================== =====================
+Figure                          Compact outline       Register-file derivative
+=============================== ===================== =====================
+cells with scan                 10,109.8 um2          9,760.9 um2
+macros                          11,974.4 um2          8,443.1 um2
+core                            232.85 x 145.53 um    211.734 x 132.300 um
+core area                       33,886 um2            28,012 um2
+die (1.08 um margin)            235.01 x 147.69 um    213.894 x 134.460 um
+die area                        34,708 um2            28,760 um2
+starting utilization, formula   65.2%                 65.0%
+the same with the taps          65.6%                 65.4%
+=============================== ===================== =====================
+
+The floorplan check measures 65.4% on ``2_floorplan.def`` against its floor of 65%. The die is 4.1% under the goal
+of 30,000 um2. The limits file estimated 29,320 um2 from the compact outline's cell area, and the derivative's
+synthesis came out 3.5% smaller than that.
+
+Arrangement
+~~~~~~~~~~~
+
+The data flow is the same as in the compact outline. Scores enter on the north edge, lane group g feeds banks g and
+g+4, the inversion engine reads every bank into the token tables, and the scatter pass writes the slot memory under
+the north edge. What changes is the shape of a bank. Its two 16.72 x 21.6 um SRAMs become one register file of
+8.36 x 33.6 um with every pin on one edge, so a bank is now a block of logic with a tall, narrow macro at one side.
+
+The core is split into four columns, one per lane group, at a pitch of 52.92 um. Each column holds its token table
+at the west side on the south edge and the register files of banks g and g+4 at the east side. Bank g's file stands
+under the streamer channel and bank g+4's on the south edge, beside the next column's table. The files face west,
+so their pins look into the column's bank logic, and their pinless backs meet the next column's table with no row
+between them. The bands from the north are:
+
+========================= ============ ==================================================================
+Band                      Height       Contents
+========================= ============ ==================================================================
+above the slot memory     0.20 um      what the macro's move onto the M4 grid leaves
+slot memory               20.33 um     turned along the north edge, x 23.74 to 190.34 um, with 22.7 and
+                                       22.5 um beside it for the input and output registers
+streamer channel          14.16 um     the streamer's memory logic, the filter and crossbar registers
+upper files               33.60 um     banks 0 to 3, one file at the east side of each column
+open band                 21.98 um     queues and transport registers. No macro stands in it, so wires
+                                       cross from column to column on every layer
+tables, lower files       42.00 um     a table at the west side of each column, with the inversion logic
+                                       east of it, and the files of banks 4 to 7 (33.6 um) at the east
+                                       side
+below the tables          0.02 um      the macros' shift onto the M4 grid
+========================= ============ ==================================================================
+
+The heights are those of ``build/rf/final.def`` and add up to the core's 132.30 um. Across a column the widths are
+the table (16.72 um), the bank logic in front of the files (27.72 um), the file (8.36 um) and a gap of 0.096 to
+0.144 um to the next table. The last column's file stands 0.02 um from the core's east edge.
+
+The first arrangement stacked each column's two files into one block, with bank g+4's file right under bank g's
+(run record "Register-file derivative", attempt 1). Together with the tables that made a wall of macros from the
+south edge up to the streamer channel at every column boundary, and the global route put 176 gcell edges over the
+adjusted capacity along the walls, where only M6 can cross a macro going east or west. Moving the lower files to the
+south edge opens the 22 um band across the whole core.
+
+The latencies are set by registers, as before, and the hops are shorter than in the compact outline. A score travels
+at most about 55 um across and 95 um down from its pin to a lower bank's queue over four register hops. The sift loop
+now starts and ends at one macro edge: the read address (``raddr_in``, about 19.2 um above the file's lower edge),
+the write address (about 20.5 um) and the read and write data and mask (0 to 30.9 um) all lie within the file's
+33.6 um west edge, facing the bank's logic. The scatter write
+from the inversion engine's queue to the slot memory is still unregistered, about 90 um up from the south band.
+
+Channels, keep-outs and pin access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels between macros are either at least 14 um wide or covered by both macros' 0.54 um halos, as in the compact
+outline. The floorplan check finds these gaps:
+
+=========================================== ============ ===================================================
+Gap                                         Width        Treatment
+=========================================== ============ ===================================================
+slot memory to upper files 0 to 2           14.16 um     channel, 3 um keep-outs at both ends
+table to the lower file in its column       27.72 um     channel, keep-outs at both ends (y 1.1 and 34.7 um)
+table to the next table                     36.18 um     counted as a channel though a file stands in its
+                                                         east end, keep-outs at both ends
+upper file to lower file                    30.38 um     channel, keep-outs at both sides of the files
+file back to the next table                 0.096 to     no row, inside both halos
+                                            0.144 um
+=========================================== ============ ===================================================
+
+Keep-outs are 3 um deep soft blockages at every end of a gap under three channel widths (42 um). Wider gaps are
+open logic and get none.
+
+Every macro but the slot memory stands upright. The files are placed R0 and the tables mirrored (MY), so the files'
+pins face west and the tables' pins face east, and only the slot memory is turned and reached through its M4 stubs.
+The file's pins are 24 nm squares on M4 at a pitch of 0.144 um, every third M4 track. The floorplan puts each pin's
+centre on an M4 track and across it on an M5 track, so the router can reach a pin along M4 or by a via from above.
+
+The kit's view of the file stops its M4 obstruction 0.1 um short of the pin edge, but the file's supply stripes
+begin 48 nm in from that edge. With the view as it is, the router reached pins through that strip and ran into the
+stripes' ends: the second attempt kept 2,416 violations after six rounds, 2,368 of them on M4 at the files' pin
+edges. The router therefore sees M4 blocked over the whole file, as the SRAMs' own views have it, and the routed
+layout then has no violation. The layout and sign-off keep the kit's view.
+
+A file's lowest pin lies 48 nm above its lower edge. The lower files stand on the south edge of the core, where the
+1.08 um margin below gives the router room to reach that pin, and the upper files have logic rows below them.
+
+North edge
+~~~~~~~~~~
+
+The north edge carries the 390 stream pins on M5 in the neighbour's order over the core's 211.73 um, which holds
+4,411 M5 tracks at 48 nm. That is 11.3 tracks a pin, so the pins lie 11 or 12 tracks apart (0.528 or 0.576 um, in
+the final DEF 268 and 121 of the 389 steps), 0.543 um on average against 0.597 um in the compact outline. A pin
+needs two tracks, so the edge has room to spare. The west edge carries its 97 pins on M4 at 1.344 or 1.392 um.
+Sign-off's frozen check holds the ports and their order to release 1.1's final DEF.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the plan's layers: rails on M1 and M2, thin M8 straps (0.12 um at 5.4 um) between the rails, 1.6 um M8
+straps at 5.4 um over the turned slot memory, and 1.6 um M9 straps that are the block's supply pins. Only the M9
+pitch changes. The plan's grid puts a strap every 5 um with the nets alternating, so each net has a strap every
+10 um. A file is 8.36 um wide and its stripes 8.26 um long, so at that pitch it can get one net's strap or none, and
+the first floorplan gave every file a VDD strap alone.
+
+The M9 straps are therefore laid in pairs, VDD and VSS 4.0 um apart centre to centre, one pair every fifth of the
+column pitch (10.584 um), placed so that a pair stands about 2.0 um either side of each file's middle (1.88 to
+2.12 um in the final DEF, since the columns stand on the site grid). Every file's stripes of both nets then meet a
+strap of their own net with 1.2 to 1.45 um to spare at each end, and each net still has a strap every 10.584 um over
+the logic rows.
+
+The drop inside a file at 2.0 mW follows from the kit's resistances that sign-off uses (M4 0.487 ohm a square,
+V4 and V5 11.8 ohm, V6 and V7 8.2 ohm, V8 6.3 ohm a cut) and the supply pins on the M9 straps:
+
+=================================================== ===============================================
+Item                                                Figure
+=================================================== ===============================================
+current of one file at 0.7 V                        2.0 mW / 0.7 V = 2.86 mA
+stripes of one net in a file                        44, so 65 uA a stripe
+via stack from M4 to M9 as built: four cuts at      2.95 + 11.8 + 2.05 + 2.05 + 1.58 = 20.4 ohm,
+V4, V6, V7 and V8, one at V5                        1.33 mV at 65 uA
+stripe beyond its strap                             5.3 um of 0.096 um M4 (5.07 ohm/um), carrying
+                                                    42 uA spread along it: 0.57 mV
+drop inside a file                                  1.9 mV, 0.27% of the supply
+=================================================== ===============================================
+
+The logic's rails dominate, as they did in the compact outline, which read 0.91% on VDD and 0.90% on VSS. The same
+logic power in a die 1.21 times smaller, with each net's straps 1.06 times farther apart, gives about
+0.91% x 1.21 x 1.06 = 1.2% per rail. Sign-off of the final layout read 0.85% on VDD, at bank 5's file, and 1.00% on
+VSS, at a macro clock buffer beside bank 4's lower file. Its solver puts each macro's whole current in at one point
+near the macro's middle, so its drop at a file is larger than the 1.9 mV above.
+
+Spare cells
+~~~~~~~~~~~
+
+The reach is the compact outline's, because the period is the same. A detour of two legs of x um costs
+2 x 1.11 x + 2 x 0.5 r c x^2 with the routed wires' 32.3 ohm/um and 0.173 fF/um, and a tenth of 1,176 ps gives
+x = 47 um. A grid at the reach would need only 5 x 3 centres on this core, about 18 clusters or 0.6% of the cells,
+so the grid is set by the share instead. At least 1% of about 63,000 placed cells is 630 cells, or 32 clusters of
+20 cells (18 spares and two ties). A grid of 7 x 5 centres at 30.25 x 26.46 um gives 35 clusters, and the three
+hot spots (register port and file, ingress control, inversion control) bring it to 38. The spare stage merges a
+centre that lands within 12 um of another, so the count follows the placement: 38 in the layout of the first RTL,
+37 in the final one.
+
+=================================================== ===============================================
+Figure (spare stage and final DEF)                  Value
+=================================================== ===============================================
+clusters                                            37 (34 on the grid, 3 at the hot spots)
+cells                                               666 spares and 74 ties, 740 in all
+share of the 62,134 placed logic cells              1.19% (1.07% without the ties)
+farthest register from a cluster                    29.5 um, against the reach of 47 um
+=================================================== ===============================================
+
+Routing estimate
+~~~~~~~~~~~~~~~~
+
+The tracks of the core, less the macros' M1 to M4 obstructions (8,443 um2 of the 28,012 um2), are below, next to
+the final layout's wire on each layer. The fill is the wire against the tracks less the flow's 25% adjustment.
+
+===== ========= =========== =================== ================== ============ =======
+Layer Direction Pitch       Area for tracks     Track length       Routed wire  Fill
+===== ========= =========== =================== ================== ============ =======
+M2    east      6 per row   19,569 um2          435,000 um         69,701 um    21.4%
+M3    north     36 nm       19,569 um2          544,000 um         122,358 um   30.0%
+M4    east      48 nm       19,569 um2          408,000 um         97,974 um    32.0%
+M5    north     48 nm       28,012 um2          584,000 um         76,292 um    17.4%
+M6    east      64 nm       28,012 um2          438,000 um         54,559 um    16.6%
+M7    north     64 nm       28,012 um2          438,000 um         28,365 um    8.6%
+total                                           2,845,000 um       449,249 um   21.1%
+===== ========= =========== =================== ================== ============ =======
+
+M2 to M4 carry 290,033 um of their 1,040,000 um after the adjustment, 27.9%, about as full as in the compact
+outline. Over a macro only M5 to M7 pass, and a wire going east or west across a file or a table has M6 alone, where
+each file's supply via stacks also take two or three of every twelve M6 tracks. A bank's logic (about 790 um2, or
+1,200 um2 at 65%) does not fit in the 931 um2 in front of its file, so the placer puts part of it beyond the file,
+and those nets cross the file on M6. The wire is the signed-off layout's (sign-off's per-layer figures). Its global
+route left 2 gcell edges over the adjusted capacity, both in the open band at x = 125 um, and none over the real
+one; attempt 4 of the first RTL had 11, beside the upper files of columns 0 and 2. The run record gives the maps of
+each attempt.
+
 Estimates
 ---------
 

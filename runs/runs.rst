@@ -68,6 +68,18 @@ compact outline, upper    sign-off  +67.8 ps         0                +6.7 ps   
 row on grid, 422ffd7
 clean clone for release   sign-off  +67.8 ps         0                +6.7 ps        none     0       33,886 (8,949)
 1.4, dbe2486 (compact)
+register files, attempt   routing   +34.1 ps         not read         +5.8 ps        none     not run 28,012 (8,612)
+1, files stacked (not               (global route)                    (global route)
+committed)
+register files, attempt   routing   +44.1 ps         not read         +7.5 ps        none     2,416   28,012 (8,612)
+2, lower files south (not           (global route)                    (global route)          router
+committed)
+register files, attempt   sign-off  +60.3 ps         0                +7.3 ps        none     0       28,012 (8,612)
+4, M4 blocked, flow of                                                (worst)
+68c3803, RTL of cce0193
+register files, rebuild   sign-off  +57.9 ps         0                +7.2 ps        none     0       28,012 (8,601)
+B on the final RTL,                                                   (worst)
+5cca408
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -89,7 +101,11 @@ record "Functional ECO 2"); both gave SIGNOFF PASS. The compact outline rows are
 utilization (run record "Compact outline"). The first stopped at its detailed route's 16 violations, the second
 failed only its IR drop (3.73% on VDD) and the record, the third's trial was timed for IR drop alone (0.91%), and the
 fourth gave SIGNOFF PASS, as did the clean clone of dbe2486 that rebuilt it with every earlier layout for release 1.4
-(run record "Release 1.4"). The turned-macro runs
+(run record "Release 1.4"). The register-file rows are the derivative with one register file per heap bank in a
+1.6:1 outline at 65% (run record "Register-file derivative"): the first two were judged at global route, the
+second routed with 2,416 violations at the files' pin edges, attempt 3 (placement regions) was dropped at global
+placement, attempt 4 ran sign-off on the first RTL and failed its gate-level runs, and rebuild B of the final RTL
+passed every check but the mutant score, which is listed. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
@@ -127,3 +143,8 @@ Records
 * "Release 1.3": the clean-clone sign-off run of all four configurations, the release runs and CI.
 * "Compact outline": release 1.1's design at 65% starting utilization, its four attempts, sign-off and own checks.
 * "Release 1.4": the clean-clone sign-off run of all five configurations, the compact outline's release run and CI.
+* "Register-file derivative": the 13-macro layout at 65% starting utilization, its attempts, rebuilds, sign-off
+  and own checks.
+* "Register-file derivative verification": coverage, mutants and their survivors, the heap bank's unit tests, and
+  the gate-level runs with the read-and-write check.
+* "Release 1.5": the clean-clone sign-off run of all six configurations, the derivative's release run and CI.
