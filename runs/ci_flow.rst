@@ -9,8 +9,9 @@ each step of a lane after the one before:
   checks of release 1.0), ``make survivor-props survivor-props-fails`` (the premise checks for the surviving mutants
   and their failing cases, run record "Mutant proofs and patience"), ``make eco1-function eco1-bench-fails``
   (the same sign-off checks of functional ECO 1's patched design, and its bench sweep failing on release 1.0's RTL),
-  and ``make eco2-ci eco2-bench-fails`` (sign-off's lock, design and bench checks of functional ECO 2's patched
-  design, and its bench failing on the grade's RTL);
+  ``make eco2-ci eco2-bench-fails`` (sign-off's lock, design and bench checks of functional ECO 2's patched
+  design, and its bench failing on the grade's RTL), and ``make rf-function`` (sign-off's lock, design and bench
+  checks of the register-file derivative's patched design);
 * the flow lane, on eight threads: ``make ci-flow`` (release 1.0's restricted views, synthesis, floorplan with the
   power grid and scan swap, stitching, global placement, the approved-list check of every netlist and layout, the
   constraint check of both modes, equivalence of the global placement netlist with the RTL, the early sign-off run
@@ -18,11 +19,14 @@ each step of a lane after the one before:
   then ``make grade-ci`` (the 1.0 GHz grade's lock, design and bench checks, the locked bench at 1.0 ns, its
   synthesis, floorplan and global placement, and its early sign-off run), then ``make compact-ci`` (the compact
   outline's synthesis, floorplan with its power grid and scan swap, stitching and global
-  placement, the floorplan check on that database with the 65% floor, and its early sign-off run).
+  placement, the floorplan check on that database with the 65% floor, and its early sign-off run), then ``make
+  rf-ci`` (the same for the register-file derivative, with its own views).
 
 The rest of the layouts, the own checks on the final netlists and databases and their failing cases run with every
 ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input on every full run,
-though not on every landing. The compact outline's sign-off function checks (lock, design, bench, coverage and
+though not on every landing. The register-file derivative's coverage and mutant checks, its gate-level runs, its
+unit tests with their bad inputs (``make rf-unit rf-unit-fails``, in ``rf-checks``) and its floorplan check's bad
+inputs (``make rf-floorplan-fails``) run in ``make signoff`` too. The compact outline's sign-off function checks (lock, design, bench, coverage and
 mutants) are not run in CI: its design, RTL and bench are functional ECO 1's, whose function checks the function
 lane runs, and its own sign-off run in ``make signoff`` runs them on its copy. Its floorplan check's failing case
 (release 1.1's floorplan, ``make compact-floorplan-fails``) runs in ``compact-checks``. So do the coverage and mutant checks of functional ECO 2's patched design (in its full

@@ -146,7 +146,8 @@ Sign-off of attempt 4
 ---------------------
 
 ``make signoff-run-rf SIGNOFF_JOBS=4`` on attempt 4's layout ran once, in 41 minutes, and ended with SIGNOFF FAIL.
-26 checks passed, and mutants, gatesim, frozen and record did not. Every layout check passed::
+26 checks passed, and mutants, gatesim, frozen and record did not. The configuration and the RTL were changed after
+it (the rebuilds above and the sign-off of rebuild B below); this section is kept as it was read then. Every layout check passed::
 
     PASS  placement    4 of 4 items passed
     PASS  lvs          7 of 7 items passed
