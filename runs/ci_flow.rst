@@ -34,6 +34,25 @@ sign-off run), the run of its bench with a core reset in every cycle of a drop (
 ``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
 checks alone.
 
+The register-file derivative's steps, 4c172b7
+---------------------------------------------
+
+From a fresh clone of 4c172b7 with an empty home folder and an empty environment apart from ``PATH``::
+
+    git clone /work/main /var/cache/rosetown/ciclone15ci
+    cd /var/cache/rosetown/ciclone15ci
+    env -i PATH=$PATH HOME=$(mktemp -d) .ci/run
+
+it passed in 1,621 s (27.0 minutes), over the aim of 20, with the clean clone's ``make signoff`` of the same commit
+(two sign-off runs at seven jobs each) sharing the machine for all of that time. The flow lane now ends with ``make
+rf-ci``: the derivative's floorplan check passed on its global placement (``PASS starting utilization 65.4% in
+2_floorplan.def ... against 65%``, ``check_floorplan: all passed``) and its early run gave SIGNOFF PARTIAL with 4
+checks passed. The function lane ends with ``make rf-function`` (SIGNOFF PARTIAL, 2 passed, the lock not applicable
+in the clone) and was still the longer lane: its last step's output came after the flow lane's. Per-step times were
+not taken, and no run on a machine with nothing else running was made for this commit, so whether the two lanes
+now fit the 20 minutes alone is not known; the last such run, of 081f812 without the derivative's steps, took 17.6
+minutes.
+
 The compact outline's lane, 081f812 and dbe2486
 -----------------------------------------------
 
