@@ -80,6 +80,9 @@ register files, attempt   sign-off  +60.3 ps         0                +7.3 ps   
 register files, rebuild   sign-off  +57.9 ps         0                +7.2 ps        none     0       28,012 (8,601)
 B on the final RTL,                                                   (worst)
 5cca408
+clean clone for release   sign-off  +57.9 ps         0                +7.2 ps        none     0       28,012 (8,601)
+1.5, 4c172b7 (register
+files)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -105,7 +108,8 @@ fourth gave SIGNOFF PASS, as did the clean clone of dbe2486 that rebuilt it with
 1.6:1 outline at 65% (run record "Register-file derivative"): the first two were judged at global route, the
 second routed with 2,416 violations at the files' pin edges, attempt 3 (placement regions) was dropped at global
 placement, attempt 4 ran sign-off on the first RTL and failed its gate-level runs, and rebuild B of the final RTL
-passed every check but the mutant score, which is listed. The turned-macro runs
+passed every check but the mutant score, which is listed, as did the clean clone of 4c172b7 that rebuilt it with
+every earlier layout for release 1.5 (run record "Release 1.5"). The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
