@@ -8,7 +8,7 @@ derivative" and "Register-file derivative verification"). Its sign-off configura
 ``signoff/rosetown_ecr_rf.toml``, with the locked limits ``signoff/rosetown_ecr_rf.limits.toml``. It keeps release
 1.1's ports and their order on each edge, and its die goal is at most 30,000 um2. The five earlier configurations
 stay as they were, and every earlier layout, the compact outline's now included, still rebuilds to its recorded final
-DEF. The release is the commit that adds this record, named in the README; its runs were made on 4c172b7, and the commits after it change only
+DEF. The release is commit 5f9674e, which added this record; its runs were made on 4c172b7, and the commits after it change only
 ``README.rst`` and files in ``runs/``. A local tag ``v1.5`` was made on the release commit in the checkout where the
 release was run.
 
