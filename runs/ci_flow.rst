@@ -49,9 +49,10 @@ rf-ci``: the derivative's floorplan check passed on its global placement (``PASS
 2_floorplan.def ... against 65%``, ``check_floorplan: all passed``) and its early run gave SIGNOFF PARTIAL with 4
 checks passed. The function lane ends with ``make rf-function`` (SIGNOFF PARTIAL, 2 passed, the lock not applicable
 in the clone) and was still the longer lane: its last step's output came after the flow lane's. Per-step times were
-not taken, and no run on a machine with nothing else running was made for this commit, so whether the two lanes
-now fit the 20 minutes alone is not known; the last such run, of 081f812 without the derivative's steps, took 17.6
-minutes.
+not taken.
+
+A fresh clone of b2445ed (release 1.5's commit 5f9674e and the commit naming it, the same checks) passed the same
+way in 970 s (16.2 minutes) on the machine with nothing else running, within the aim of 20 minutes.
 
 The compact outline's lane, 081f812 and dbe2486
 -----------------------------------------------

@@ -93,7 +93,8 @@ CI
 --
 
 A clean clone of 4c172b7 passed ``.ci/run`` in 1,621 s (27.0 minutes) with this release's ``make signoff`` sharing
-the machine, over the aim of 20 minutes (run record "CI flow"). The function lane now ends with the derivative's
+the machine, over the aim of 20 minutes, and a clean clone of b2445ed, which names the release commit, passed in 970 s (16.2
+minutes) on the machine alone (run record "CI flow"). The function lane now ends with the derivative's
 lock, design and bench checks, and the flow lane with its floorplan, global placement, floorplan check and early run.
 
 Open items at the release
