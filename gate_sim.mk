@@ -12,7 +12,7 @@ GATE_SIM_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog
 # One folder for each netlist, named after its path, so that the release's and the ECO's final netlists keep theirs
 GATE_SIM_RUN = $(GATE_SIM_DIR)/$(subst /,_,$(basename $(NETLIST)))
 
-.PHONY: scan-shift scan-shift-fails xprop xprop-fails
+.PHONY: scan-shift scan-shift-fails xprop xprop-fails xprop-staggered-fails
 
 # Cell models and chain trace for one netlist
 
@@ -53,16 +53,37 @@ scan-shift-fails: $(NETLIST)
 		echo "broken chain ($$fault) fails as it should"; \
 	done
 
-# Four-state reset from an unknown state
+# Four-state reset from an unknown state, in each order of the two resets that the bench names
+
+XPROP_ORDERS = together staggered reg_first
 
 xprop: $(GATE_SIM_RUN)/models.f $(GATE_TB_DIR)/xprop_tb.sv
-	$(call GATE_SIM,xprop_tb,$<,$(GATE_TB_DIR)/xprop_tb.sv) > $(GATE_SIM_RUN)/xprop.log 2>&1; \
-	status=$$?; grep -vE "^\s*$$" $(GATE_SIM_RUN)/xprop.log | tail -30; \
-	test $$status -eq 0 && grep -q "^XPROP PASS" $(GATE_SIM_RUN)/xprop.log
+	@status=0; \
+	for order in $(XPROP_ORDERS); do \
+		$(call GATE_SIM,xprop_tb,$<,$(GATE_TB_DIR)/xprop_tb.sv) +order=$$order > $(GATE_SIM_RUN)/xprop_$$order.log 2>&1; \
+		run=$$?; grep -vE "^\s*$$" $(GATE_SIM_RUN)/xprop_$$order.log | tail -30; \
+		if test $$run -eq 0 && grep -q "^XPROP PASS" $(GATE_SIM_RUN)/xprop_$$order.log; then \
+			echo "xprop $$order: pass"; else echo "xprop $$order: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
 
 # A copy whose register-port state flops have lost their reset. reg_ack must be among the failures, so that a
 # failure elsewhere does not count.
 xprop-fails: $(NETLIST)
 	tclsh tests/cases/cut_reset.tcl $(NETLIST) $(GATE_SIM_DIR)/cut_reset.v
-	! $(MAKE) --no-print-directory -f gate_sim.mk xprop NETLIST=$(GATE_SIM_DIR)/cut_reset.v
-	grep -q "FAIL reg_ack" $(GATE_SIM_DIR)/$(subst /,_,$(GATE_SIM_DIR))_cut_reset/xprop.log
+	! $(MAKE) --no-print-directory -f gate_sim.mk xprop NETLIST=$(GATE_SIM_DIR)/cut_reset.v XPROP_ORDERS=together
+	grep -q "FAIL reg_ack" $(GATE_SIM_DIR)/$(subst /,_,$(GATE_SIM_DIR))_cut_reset/xprop_together.log
+
+# The staggered order on a netlist whose request leaves the register port without the reset's gate (UNGATED, the
+# layout that a register-port reset mend was made on) must fail: the core, out of its reset before the next clk_reg
+# edge, takes the port's unknown request and writes the unknown into CONTROL, so s_axis_tready is unknown.
+UNGATED ?=
+
+# The own checks of a layout without those gates (UNGATED, its final netlist): the four-state check in the orders that
+# such a layout passes, and the staggered order as its failing case (interface, section "Resets")
+UNGATED_XPROP = xprop-staggered-fails XPROP_ORDERS="together reg_first"
+
+xprop-staggered-fails:
+	test -n "$(UNGATED)" && test -f "$(UNGATED)"
+	! $(MAKE) --no-print-directory -f gate_sim.mk xprop NETLIST=$(UNGATED) XPROP_ORDERS=staggered
+	grep -q "FAIL s_axis_tready" $(GATE_SIM_DIR)/$(subst /,_,$(basename $(UNGATED)))/xprop_staggered.log

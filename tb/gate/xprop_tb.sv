@@ -1,4 +1,9 @@
-// Four-state reset of the netlist from an unknown state: no control output may be unknown after the resets
+// Four-state reset of the netlist from an unknown state: no control output may be unknown after the resets, and
+// every register reads its reset value. +order=NAME picks the order of the two resets, each at its minimum length:
+//   together   both fall at once
+//   staggered  the core reset first; the register reset falls after a clk_reg edge that comes 0.6 ns before the core
+//              reset ends, so the core runs again before the next clk_reg edge
+//   reg_first  the register reset first; the core reset falls inside it and ends after it
 `timescale 1ns / 1ps
 
 module xprop_tb;
@@ -8,6 +13,7 @@ module xprop_tb;
   localparam realtime CORE_RESET = 4 * CORE_PERIOD;
   localparam realtime REG_RESET = 4 * REG_PERIOD;
   localparam realtime RESET_AT = 20.3;
+  localparam realtime STAGGER_EDGE = 25.0;
   localparam realtime STROBE = 0.1;
   localparam int IDLE_CYCLES = 600;
   localparam int REPORT_LIMIT = 20;
@@ -139,31 +145,70 @@ module xprop_tb;
     reg_ack_expected = 0;
   endtask
 
-  initial begin
-    // Both resets together, at their minimum length, on a netlist that has run from unknown
-    #(RESET_AT);
+  // Each reset: fall at a time, held for its minimum length
+  task automatic core_reset(input realtime fall);
+    #(fall - $realtime);
     rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
     #0.01;
     core_in_reset = 1;
-    reg_in_reset = 1;
+    core_released = 0;
     #(CORE_RESET - 0.01);
     rst_core_n = 1'b1;
     core_in_reset = 0;
     core_released = 1;
-    #(REG_RESET - CORE_RESET);
+  endtask
+
+  task automatic reg_reset(input realtime fall);
+    #(fall - $realtime);
+    rst_reg_n = 1'b0;
+    #0.01;
+    reg_in_reset = 1;
+    reg_released = 0;
+    #(REG_RESET - 0.01);
     rst_reg_n = 1'b1;
     reg_in_reset = 0;
     reg_released = 1;
+  endtask
 
-    // Idle through the table sweep, then two reads
+  string order;
+
+  initial begin
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "together";
+    end
+    case (order)
+      // Both resets together, on a netlist that has run from unknown
+      "together": fork
+        core_reset(RESET_AT);
+        reg_reset(RESET_AT);
+      join
+      // clk_reg rises at STAGGER_EDGE, the register reset falls 0.3 ns later and the core reset ends 0.3 ns after that
+      "staggered": fork
+        core_reset(STAGGER_EDGE + 0.6 - CORE_RESET);
+        reg_reset(STAGGER_EDGE + 0.3);
+      join
+      "reg_first": fork
+        reg_reset(RESET_AT);
+        core_reset(RESET_AT + REG_RESET - 3.0);
+      join
+      default: begin
+        $display("XPROP FAIL: unknown order %s", order);
+        $finish;
+      end
+    endcase
+
+    // Idle through the table sweep, then a read of the ID and of every register that has a reset value
     repeat (IDLE_CYCLES) @(posedge clk_core);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready", $sformatf("%b after the sweep", s_axis_tready));
     read_register(8'h00, ID_VALUE, "ID");
+    read_register(8'h04, 32'h0, "CONTROL");
+    read_register(8'h08, 32'd63, "CAPACITY");
+    read_register(8'h0c, 32'h0, "EXPERT_BASE");
     read_register(8'h10, 32'h0, "STATUS");
     repeat (100) @(posedge clk_core);
 
-    $display("core reset %0.3f ns, register-port reset %0.1f ns, checked to %0.1f ns", CORE_RESET, REG_RESET,
-             $realtime);
+    $display("order %s: core reset %0.3f ns, register-port reset %0.1f ns, checked to %0.1f ns", order, CORE_RESET,
+             REG_RESET, $realtime);
     $display("after reset: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b, reg_ack %b, scan_out %b",
              s_axis_tready, m_axis_tvalid, m_axis_tlast, reg_ack, scan_out);
     foreach (reported[check]) begin
