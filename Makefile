@@ -228,10 +228,11 @@ VIEW_SHIFT_CORNERS = SS
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SHIFT_CORNERS),$(OUT)/views/$(DESIGN)_shift_$(corner).lib)
 
-# The views of the delivered designs: functional ECO 1 at 850 MHz, revision B of the 1.0 GHz grade (functional
-# ECO 2 on the grade with spare cells), the compact outline and the register-file derivative. Release 1.0's are still
-# built by views-release, and release 1.2's grade without spare cells by grade-views.
-views: eco1-views eco2-views compact-views rf-views
+# The views of the delivered designs, each with functional ECO 3: release 1.1 at 850 MHz, revision B of the 1.0 GHz
+# grade, the compact outline and the register-file derivative. Release 1.0's are still built by views-release, release
+# 1.2's grade without spare cells by grade-views, and the layouts before ECO 3 by eco1-views, eco2-views,
+# compact-views and rf-views.
+views: eco3-views
 
 views-release: $(VIEW_MODELS) $(OUT)/final.gds
 	cp $(OUT)/final.gds $(OUT)/final.v $(OUT)/views/
@@ -270,16 +271,7 @@ CHECK_VIEWS = mkdir -p $(1)/views_check; \
 
 .PHONY: views-check views-check-release views-release
 # The deliveries' views are read back, each in full, and the target fails if any failed
-views-check: eco1-views eco2-views compact-views rf-views flow/views_check.tcl
-	status=0; \
-	echo "Views of functional ECO 1:"; ( $(call CHECK_VIEWS,$(ECO1)) ) || status=1; \
-	echo "Views of functional ECO 2 (revision B of the 1.0 GHz grade):"; \
-	$(MAKE) --no-print-directory eco2-views-check || status=1; \
-	echo "Views of the compact outline:"; \
-	$(MAKE) --no-print-directory compact-views-check || status=1; \
-	echo "Views of the register-file derivative:"; \
-	$(MAKE) --no-print-directory rf-views-check || status=1; \
-	exit $$status
+views-check: eco3-views-check
 
 views-check-release: views-release flow/views_check.tcl
 	$(call CHECK_VIEWS,$(OUT))
@@ -376,10 +368,11 @@ SIGNOFF_JOBS ?= 8
 function: lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the six configurations: release 1.0's routed design, functional ECO 1 on its database, the
-# 1.0 GHz grade with spare cells, functional ECO 2 on its database, the compact outline and the register-file
-# derivative. The six layouts are built first. The sign-off runs then go SIGNOFF_PARALLEL at a time, with SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each
-# configuration follow, one configuration at a time, since their bad inputs share folders. Every run and check runs,
+# Full sign-off of the six configurations: release 1.0's routed design, release 1.1 (functional ECO 1 on release 1.0's
+# database, then functional ECO 3 on ECO 1's), the 1.0 GHz grade with spare cells, revision B (functional ECO 2 on the
+# grade's database, then ECO 3 on ECO 2's), and the compact outline and the register-file derivative, each with ECO 3
+# on its database. The layouts are built first. The sign-off runs then go SIGNOFF_PARALLEL at a time, with
+# SIGNOFF_SPLIT_JOBS jobs each, and the project's own checks of each configuration follow, one configuration at a time, since their bad inputs share folders. Every run and check runs,
 # and the target fails if any of them failed. A sign-off run's own process grew to 8 to 13 GB here, so three side by
 # side need about 40 GB with their tools.
 OWN_CHECKS = check-final-cells check-floorplan-final check-vt-share check-hold-buffers check-clock-tree scan-shift xprop \
@@ -393,27 +386,27 @@ SIGNOFF_RUNS = signoff-run-release signoff-run-eco1 signoff-run-grade signoff-ru
 .PHONY: $(SIGNOFF_RUNS) rebuild-check rebuild-check-fails
 
 layout-checks: $(OUT)/final.gds
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS)
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECK_FAILS) $(UNGATED_XPROP) UNGATED=$(OUT)/final.v
 
-# Sign-off of the six configurations (release 1.0, functional ECO 1, the 1.0 GHz grade with spare cells,
-# functional ECO 2 on it, the compact outline and the register-file derivative), two runs at a time, then the own
-# checks of each and the rebuild check of the earlier layouts. Every part runs, and the target fails if any of them
+# Sign-off of the six configurations (release 1.0, release 1.1, the 1.0 GHz grade with spare cells, revision B, the
+# compact outline and the register-file derivative, the last four with functional ECO 3), two runs at a time, then
+# the own checks of each and the rebuild check of the earlier layouts. Every part runs, and the target fails if any of them
 # failed.
-signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact rf
+signoff: $(OUT)/final.gds eco1 grade-spares eco2 compact rf eco3
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS) SIGNOFF_JOBS=$(SIGNOFF_SPLIT_JOBS) || status=1; \
 	$(MAKE) layout-checks 2>&1 | tee build/signoff/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
+	$(MAKE) eco3-eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) grade-spares-checks 2>&1 | tee build/signoff/grade_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
+	$(MAKE) eco3-eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
+	$(MAKE) eco3-compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
+	$(MAKE) eco3-rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) rebuild-check rebuild-check-fails 2>&1 | tee build/signoff/rebuild_check.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -425,7 +418,7 @@ signoff-run-release: $(OUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1; \
 	status=$$?; cat build/signoff/full.log; exit $$status
 
-signoff-run-eco1: eco1
+signoff-run-eco1: eco3-eco1
 	@mkdir -p build/signoff
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
 	status=$$?; cat build/signoff/eco1.log; exit $$status
@@ -435,17 +428,18 @@ signoff-run-grade: grade-spares
 	signoff run $(GRADE_CONFIG) --out build/signoff/grade -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/grade.log 2>&1; \
 	status=$$?; cat build/signoff/grade.log; exit $$status
 
-signoff-run-eco2: eco2
+signoff-run-eco2: eco3-eco2
 	@mkdir -p build/signoff
 	signoff run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/eco2.log 2>&1; \
 	status=$$?; cat build/signoff/eco2.log; exit $$status
 
-# The earlier layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1
-# (functional ECO 1), release 1.2's 1.0 GHz grade without spare cells, the grade with spare cells and functional
-# ECO 2 on it (release 1.3), and the compact outline (release 1.4)
+# The earlier layouts rebuild from these sources to their recorded final DEFs: release 1.0, release 1.1 (functional
+# ECO 1), release 1.2's 1.0 GHz grade without spare cells, the grade with spare cells and functional ECO 2 on it
+# (release 1.3), the compact outline (release 1.4) and the register-file derivative (release 1.5), on which
+# functional ECO 3 is made
 REBUILT_DEFS = signoff/rebuilt_defs.sha256
 
-rebuild-check: $(OUT)/final.def eco1 grade grade-spares eco2 compact
+rebuild-check: $(OUT)/final.def eco1 grade grade-spares eco2 compact rf
 	sha256sum -c $(REBUILT_DEFS)
 
 # A list with one changed digit must fail
@@ -508,3 +502,6 @@ include compact/compact.mk
 
 # The register-file derivative: one two-port register file per heap bank, 13 macros, in a smaller outline
 include rf/rf.mk
+
+# Functional ECO 3, the register-port reset mend, on the routed databases of the four delivered configurations
+include eco/eco3.mk

@@ -24,7 +24,7 @@ compact: compact-src lib
 
 compact-src: $(COMPACT_SRC)/design.json
 
-$(COMPACT_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(COMPACT_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(COMPACT_PATCHES) eco/design_copy.py
 	$(UNCHANGED) || { \
 	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC) && \
@@ -58,7 +58,8 @@ COMPACT_EQUIV = $(COMPACT)/final_equiv
 
 compact-checks: compact
 	status=0; \
-	$(COMPACT_MAKE) -k $(COMPACT_CHECKS) $(COMPACT_CHECK_FAILS) DB=$(COMPACT)/final.odb NETLIST=$(COMPACT)/final.v || status=1; \
+	$(COMPACT_MAKE) -k $(COMPACT_CHECKS) $(COMPACT_CHECK_FAILS) $(UNGATED_XPROP) DB=$(COMPACT)/final.odb \
+		NETLIST=$(COMPACT)/final.v UNGATED=$(COMPACT)/final.v || status=1; \
 	$(MAKE) --no-print-directory compact-floorplan-fails || status=1; \
 	$(MAKE) --no-print-directory compact-equiv || status=1; \
 	exit $$status
@@ -79,20 +80,20 @@ compact-equiv: compact
 	tail -3 $(COMPACT_EQUIV)/equiv.log
 
 # Sign-off's function checks of the derivative: the lock, its design description and the locked bench
-compact-function: compact-src lib
+compact-function: eco3-compact-src lib
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/compact_function -j $(SIGNOFF_JOBS)
 
 # The derivative's sign-off run, its log shown once it has ended
-signoff-run-compact: compact
+signoff-run-compact: eco3-compact
 	@mkdir -p build/signoff
 	signoff run $(COMPACT_CONFIG) --out build/signoff/compact -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/compact.log 2>&1; \
 	status=$$?; cat build/signoff/compact.log; exit $$status
 
 # Full sign-off of the derivative's routed design, then its own checks
-compact-signoff: compact
+compact-signoff: eco3-compact
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run-compact || status=1; \
-	$(MAKE) --no-print-directory compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
+	$(MAKE) --no-print-directory eco3-compact-checks 2>&1 | tee build/signoff/compact_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
@@ -113,6 +114,6 @@ compact-ci: compact-src lib
 	$(COMPACT_MAKE) check-floorplan
 	$(MAKE) --no-print-directory compact-early
 
-compact-early: compact-src lib
+compact-early: compact-src eco3-compact-src lib
 	$(COMPACT_MAKE) THREADS=8 $(COMPACT)/3_2_global.odb
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT)/3_2_global.def --out $(COMPACT)/early -j $(SIGNOFF_JOBS)

@@ -16,7 +16,7 @@ eco1: $(ECO1)/final.gds eco1-synth
 # Patched copy of the sources, constraints and flow scripts
 eco1-src: $(ECO1_SRC)/design.json
 
-$(ECO1_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(ECO1_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(ECO1_PATCHES) eco/design_copy.py
 	$(UNCHANGED) || { \
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && \
@@ -37,11 +37,11 @@ $(ECO1)/bench_on_1_0/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv tb
 # Sign-off's function checks of the patched design, and the patched bench failing on release 1.0's RTL
 .PHONY: eco1-function eco1-bench-fails
 
-eco1-function: $(ECO1_SRC)/design.json lib
+eco1-function: build/eco3_eco1/src/design.json lib
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function -j $(SIGNOFF_JOBS)
 
 eco1-bench-fails: $(ECO1)/bench_on_1_0/design.json lib
-	! signoff run $(ECO1_CONFIG) -D copy=bench_on_1_0 --only bench --out build/signoff/eco1_bench_on_1_0 -j $(SIGNOFF_JOBS) \
+	! signoff run $(ECO1_CONFIG) -D copy=eco1/bench_on_1_0 --only bench --out build/signoff/eco1_bench_on_1_0 -j $(SIGNOFF_JOBS) \
 		> $(ECO1)/bench_on_1_0.log 2>&1
 	cat $(ECO1)/bench_on_1_0.log
 	grep -q "fail run/test=reset_min" $(ECO1)/bench_on_1_0.log
@@ -114,16 +114,17 @@ eco1-checks: $(ECO1)/final.gds $(ECO1)/synth.v
 	status=0; \
 	$(CHECK_CELLS) $(ECO1)/final.def $(ECO1)/final.v || status=1; \
 	env CHECK_DB=$(ECO1)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_FAILS) DB=$(ECO1)/final.odb NETLIST=$(ECO1)/final.v \
+	$(MAKE) -k --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_FAILS) $(UNGATED_XPROP) UNGATED=$(ECO1)/final.v \
+		DB=$(ECO1)/final.odb NETLIST=$(ECO1)/final.v \
 		HOLD_LIST_DIR=$(ECO1) REPORT_OUT=$(ECO1) || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	exit $$status
 
-eco1-signoff: $(ECO1)/final.gds $(ECO1)/synth.v
+eco1-signoff: eco3-eco1
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/eco1.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
+	$(MAKE) eco3-eco1-checks 2>&1 | tee build/signoff/eco1_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status

@@ -15,7 +15,7 @@ ECO2_IN_COPY = cd $(ECO2_SRC) && env OUT=$(CURDIR)/$(ECO2) LIB=$(CURDIR)/$(LIB) 
 # Patched copy of the sources, constraints and flow scripts: the grade's, with ECO 2's patches after ECO 1's
 eco2-src: $(ECO2_SRC)/design.json
 
-$(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(ECO2_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(ECO2_PATCHES) eco/design_copy.py
 	$(UNCHANGED) || { \
 	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && \
@@ -38,16 +38,16 @@ $(ECO2_ON_GRADE)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.r
 	$(STAMP); }
 
 # Sign-off's function checks of the patched design, and the patched bench failing on the grade's RTL
-eco2-function: $(ECO2_SRC)/design.json lib
+eco2-function: build/eco3_eco2/src/design.json lib
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2_function -j $(SIGNOFF_JOBS)
 
 # What CI runs of ECO 2 on every landing: the lock, the patched design's description and its bench; its coverage
 # and mutants run in eco2-function and make signoff
-eco2-ci: $(ECO2_SRC)/design.json lib
+eco2-ci: build/eco3_eco2/src/design.json lib
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_ci -j $(SIGNOFF_JOBS)
 
 eco2-bench-fails: $(ECO2_ON_GRADE)/design.json lib
-	! signoff run $(ECO2_CONFIG) -D copy=bench_on_grade --only bench --out build/signoff/eco2_bench_on_grade \
+	! signoff run $(ECO2_CONFIG) -D copy=eco2/bench_on_grade --only bench --out build/signoff/eco2_bench_on_grade \
 		-j $(SIGNOFF_JOBS) > $(ECO2)/bench_on_grade.log 2>&1
 	cat $(ECO2)/bench_on_grade.log
 	grep -q "fail run/test=malformed" $(ECO2)/bench_on_grade.log
@@ -141,7 +141,8 @@ eco2-checks: eco2
 	status=0; \
 	$(CHECK_CELLS) $(ECO2)/final.def $(ECO2)/final.v || status=1; \
 	( cd $(SPARES_SRC) && env OUT=$(SPARES_LAYOUT) CHECK_DB=$(CURDIR)/$(ECO2)/final.odb $(PNR_RUN) scripts/check_floorplan.tcl ) || status=1; \
-	$(SPARES_MAKE) -k $(ECO2_CHECKS) $(ECO2_CHECK_FAILS) DB=$(CURDIR)/$(ECO2)/final.odb NETLIST=$(CURDIR)/$(ECO2)/final.v \
+	$(SPARES_MAKE) -k $(ECO2_CHECKS) $(ECO2_CHECK_FAILS) $(UNGATED_XPROP) UNGATED=$(CURDIR)/$(ECO2)/final.v \
+		DB=$(CURDIR)/$(ECO2)/final.odb NETLIST=$(CURDIR)/$(ECO2)/final.v \
 		HOLD_LIST_DIR=$(CURDIR)/$(ECO2) REPORT_OUT=$(CURDIR)/$(ECO2) GATE_TB_DIR=$(CURDIR)/$(ECO2_SRC)/tb/gate || status=1; \
 	$(MAKE) --no-print-directory eco2-scan-place eco2-scan-place-fails || status=1; \
 	$(MAKE) --no-print-directory eco2-reset-sweep eco2-reset-sweep-fails || status=1; \
@@ -157,13 +158,16 @@ eco2-equiv-flip-fails: $(ECO2)/final.v scripts/equiv_flip_flop.py
 	test "$$(grep -c '^FAIL equivalence copy' $(ECO2)/fails/flip.log)" -eq 2
 
 # The drop flop is the spare scan flop that the ECO took (its log names it), stitched into the chain right after
-# ready_q: the chain trace of the final netlist gives its place
-eco2-scan-place: $(ECO2)/final.v scripts/scan_chains.tcl
+# ready_q: the chain trace of the final netlist (ECO2_NETLIST, ECO 2's own or one made on it) gives its place
+ECO2_NETLIST ?= $(ECO2)/final.v
+ECO2_CHAINS = $(basename $(ECO2_NETLIST))_chains
+
+eco2-scan-place: $(ECO2_NETLIST) scripts/scan_chains.tcl
 	flop=$$(sed -n 's/^ECO: SDFHx1 \([^ ]*\) for .*/\1/p' $(ECO2)/eco2.out); \
 	test -n "$$flop" || { echo "FAIL the ECO's log names no drop flop"; exit 1; }; \
-	SCAN_PLACE_OF=$$flop tclsh scripts/scan_chains.tcl $(ECO2)/final.v $(ECO2)/chains.txt > $(ECO2)/chains.log; \
-	status=$$?; grep -E "^(place of|FAIL|chain)" $(ECO2)/chains.log; tail -1 $(ECO2)/chains.log; \
-	grep -q "^place of $$flop: chain .*, after .*ready_q" $(ECO2)/chains.log && exit $$status
+	SCAN_PLACE_OF=$$flop tclsh scripts/scan_chains.tcl $(ECO2_NETLIST) $(ECO2_CHAINS).txt > $(ECO2_CHAINS).log; \
+	status=$$?; grep -E "^(place of|FAIL|chain)" $(ECO2_CHAINS).log; tail -1 $(ECO2_CHAINS).log; \
+	grep -q "^place of $$flop: chain .*, after .*ready_q" $(ECO2_CHAINS).log && exit $$status
 
 # The same trace on the base's netlist, where the spare flop is still idle, must fail
 eco2-scan-place-fails: $(SPARES_LAYOUT)/final.v scripts/scan_chains.tcl
@@ -174,12 +178,12 @@ eco2-scan-place-fails: $(SPARES_LAYOUT)/final.v scripts/scan_chains.tcl
 	grep "^FAIL place of $$flop: on no chain" $(ECO2)/fails/chains.log
 
 # Sign-off of the ECO's layout, then its own checks
-eco2-signoff: eco2
+eco2-signoff: eco3-eco2
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/eco2.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) --no-print-directory eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
+	$(MAKE) --no-print-directory eco3-eco2-checks 2>&1 | tee build/signoff/eco2_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
@@ -195,11 +199,13 @@ $(ECO2)/layout.png: $(ECO2)/final.def $(ECO2_SRC)/design.json
 # Every cycle of a drop: the bench's malformed run with a core reset in each cycle from the overrun beat to the one
 # after the tail's tlast beat (about 1,400 overruns), a run of its own beside sign-off's list. The same runner must
 # fail the malformed run on the grade's RTL.
+# ECO2_DESIGN: ECO 2's copy, or one patched further
 ECO2_SWEEP = $(ECO2)/reset_sweep
+ECO2_DESIGN ?= $(ECO2_SRC)/design.json
 
 .PHONY: eco2-reset-sweep eco2-reset-sweep-fails
-eco2-reset-sweep: $(ECO2_SRC)/design.json scripts/bench_run.py
-	python3 scripts/bench_run.py $(ECO2_SRC)/design.json $(ECO2_SWEEP) every_cycle +test=malformed +seed=9 \
+eco2-reset-sweep: $(ECO2_DESIGN) scripts/bench_run.py
+	python3 scripts/bench_run.py $(ECO2_DESIGN) $(ECO2_SWEEP) every_cycle +test=malformed +seed=9 \
 		+drop_reset_stride=1 +time_limit_ns=20000000
 	grep -h "core resets in cycles" $(ECO2_SWEEP)/every_cycle.log
 

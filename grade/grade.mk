@@ -24,7 +24,7 @@ grade: grade-src lib
 
 grade-src: $(GRADE_SRC)/design.json
 
-$(GRADE_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(GRADE_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(GRADE_PATCHES) eco/design_copy.py
 	$(UNCHANGED) || { \
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && \
@@ -78,7 +78,8 @@ GRADE_EQUIV = $(GRADE)/final_equiv
 
 grade-checks: grade
 	status=0; \
-	$(GRADE_MAKE) -k $(GRADE_CHECKS) $(GRADE_CHECK_FAILS) DB=$(GRADE)/final.odb NETLIST=$(GRADE)/final.v || status=1; \
+	$(GRADE_MAKE) -k $(GRADE_CHECKS) $(GRADE_CHECK_FAILS) $(UNGATED_XPROP) DB=$(GRADE)/final.odb NETLIST=$(GRADE)/final.v \
+		UNGATED=$(GRADE)/final.v || status=1; \
 	$(MAKE) --no-print-directory grade-equiv || status=1; \
 	exit $$status
 

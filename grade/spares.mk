@@ -14,7 +14,7 @@ grade-spares: grade-spares-src grade-src lib
 
 grade-spares-src: $(SPARES_SRC)/design.json
 
-$(SPARES_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(SPARES_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(SPARES_PATCHES) eco/design_copy.py
 	$(UNCHANGED) || { \
 	rm -rf $(SPARES_SRC) && mkdir -p $(SPARES_SRC) && \
@@ -38,7 +38,8 @@ SPARES_EQUIV = $(SPARES_LAYOUT)/final_equiv
 
 grade-spares-checks: grade-spares
 	status=0; \
-	$(SPARES_MAKE) -k $(GRADE_CHECKS) check-spares $(GRADE_CHECK_FAILS) check-spares-fails DB=$(SPARES_LAYOUT)/final.odb \
+	$(SPARES_MAKE) -k $(GRADE_CHECKS) check-spares $(GRADE_CHECK_FAILS) check-spares-fails $(UNGATED_XPROP) \
+		UNGATED=$(SPARES_LAYOUT)/final.v DB=$(SPARES_LAYOUT)/final.odb \
 		NETLIST=$(SPARES_LAYOUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory grade-spares-equiv || status=1; \
 	exit $$status

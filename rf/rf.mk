@@ -25,7 +25,7 @@ rf: rf-src rf-lib
 
 rf-src: $(RF_SRC)/design.json
 
-$(RF_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst flow/*.tcl flow/*.txt) \
+$(RF_SRC)/design.json: design.json $(RTL_FILES) $(SDC_FILES) $(wildcard tb/*.sv tb/*.rst tb/gate/*.sv flow/*.tcl flow/*.txt) \
 		$(RF_PATCHES) eco/design_copy.py rf/rf_design.py
 	$(UNCHANGED) || { \
 	rm -rf $(RF_SRC) && mkdir -p $(RF_SRC) && \
@@ -55,11 +55,11 @@ rf-route: rf-src rf-lib
 	$(RF_MAKE) $(RF)/5_1_global_route.odb
 
 # Sign-off's function checks of the derivative: the lock, its design description and the locked bench
-rf-function: rf-src rf-lib
+rf-function: eco3-rf-src rf-lib
 	signoff run $(RF_CONFIG) --only lock,design,bench --out build/signoff/rf_function -j $(SIGNOFF_JOBS)
 
 # The derivative's sign-off run, its log shown once it has ended
-signoff-run-rf: rf
+signoff-run-rf: eco3-rf
 	@mkdir -p build/signoff
 	signoff run $(RF_CONFIG) --out build/signoff/rf -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rf.log 2>&1; \
 	status=$$?; cat build/signoff/rf.log; exit $$status
@@ -77,7 +77,8 @@ RF_EQUIV = $(RF)/final_equiv
 
 rf-checks: rf
 	status=0; \
-	$(RF_MAKE) -k $(RF_CHECKS) $(RF_CHECK_FAILS) DB=$(RF)/final.odb NETLIST=$(RF)/final.v || status=1; \
+	$(RF_MAKE) -k $(RF_CHECKS) $(RF_CHECK_FAILS) $(UNGATED_XPROP) DB=$(RF)/final.odb NETLIST=$(RF)/final.v \
+		UNGATED=$(RF)/final.v || status=1; \
 	$(MAKE) --no-print-directory rf-floorplan-fails || status=1; \
 	$(MAKE) --no-print-directory rf-unit rf-unit-fails || status=1; \
 	$(MAKE) --no-print-directory rf-equiv || status=1; \
@@ -107,10 +108,10 @@ rf-equiv: rf
 	tail -3 $(RF_EQUIV)/equiv.log
 
 # Full sign-off of the derivative's routed design, then its own checks
-rf-signoff: rf
+rf-signoff: eco3-rf
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run-rf || status=1; \
-	$(MAKE) --no-print-directory rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
+	$(MAKE) --no-print-directory eco3-rf-checks 2>&1 | tee build/signoff/rf_own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
@@ -128,7 +129,7 @@ rf-ci: rf-src rf-lib
 	$(RF_MAKE) check-floorplan
 	$(MAKE) --no-print-directory rf-early
 
-rf-early: rf-src rf-lib
+rf-early: rf-src eco3-rf-src rf-lib
 	$(RF_MAKE) THREADS=8 $(RF)/3_2_global.odb
 	signoff run $(RF_CONFIG) --early $(RF)/3_2_global.def --out $(RF)/early -j $(SIGNOFF_JOBS)
 

@@ -1,16 +1,17 @@
 include = "signoff/rosetown_ecr.limits.toml"
-design = "build/compact/src/design.json"
+design = "build/eco3_compact/src/design.json"
 patience = 3
 
 # The compact outline: release 1.1's function (release 1.0's RTL with functional ECO 1's patches) laid out again at
 # 850 MHz in a smaller outline at 65% starting utilization, with spare cells, from the patched copy build/compact/src
-# (doc/plan.rst, section "Compact outline"). Equivalence is proved against release 1.1's synthesis of the same RTL.
-# -D layout=NAME reads another build folder's layout, for trials
+# (Rosetown-ECR plan, section "Compact outline"), then functional ECO 3 in metal alone on its spare cells, with ECO 3's
+# patch in the copy build/eco3_compact/src (the same plan, section "Functional ECO 3: register-port reset mend").
+# Equivalence is proved against that copy's synthesis. -D layout=NAME reads another build folder's layout, for trials
 [vars]
-layout = "compact"
+layout = "eco3_compact"
 
 [files]
-synth = "build/eco1/synth.v"
+synth = "build/eco3_compact/synth.v"
 def = "build/$layout/final.def"
 gds = "build/$layout/final.gds"
 
@@ -32,11 +33,11 @@ lib = ["build/lib/asap7sc7p5t_*_FF.lib"]
 
 [[mode]]
 name = "func"
-sdc = ["build/compact/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_compact/src/constraints/rosetown_ecr.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/compact/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_compact/src/constraints/rosetown_ecr.sdc"]
 
 # The kit ships an empty stub for the 128x64 and OR-on-write models for the others
 [[macro]]
@@ -76,7 +77,8 @@ reason = "register addresses are word addresses, so the two byte-offset bits are
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+gated_by = ["u_reg_reset.stage2_n", "u_core_reset.stage2_n"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer; each leaves its domain through an AND with its own domain's reset synchronizer, inverted, so that it falls as that reset asserts (functional ECO 3)"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,6 +103,20 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.stage1_n", "u_reg_reset.stage2_n"]
 modes = ["func"]
 reason = "the register reset's synchronizer: asserted asynchronously, released on the second clk_reg edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.stage2_n"]
+to = ["u_reg_file.u_req_sync.stage1"]
+modes = ["func"]
+reason = "the register reset's assertion takes xfer_req low at the core's request synchronizer through the AND of functional ECO 3, so that a register port in reset sends no request; it enters clk_core through the two-flop synchronizer like the request itself"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_n"]
+to = ["u_reg_port.u_ack_sync.stage1"]
+modes = ["func"]
+reason = "the core reset's assertion takes xfer_ack low at the register port's acknowledge synchronizer through the AND of functional ECO 3, so that a core in reset sends no acknowledge; it enters clk_reg through the two-flop synchronizer like the acknowledge itself"
 
 [[crossing]]
 scheme = "reset"

@@ -1,18 +1,19 @@
 include = "signoff/rosetown_ecr_1ghz.limits.toml"
-design = "build/eco2/$copy/design.json"
+design = "build/$copy/design.json"
 patience = 3
 
-# Functional ECO 2 on revision B of the 1.0 GHz grade: the grade's RTL with ECO 2's patches, in the patched copy
-# build/eco2/src; bench_on_grade holds the grade's RTL with the patched bench, for the bench's failing case
+# Revision B of the 1.0 GHz grade with functional ECO 3, the register-port reset mend: the grade's RTL with ECO 2's
+# and ECO 3's patches, in the patched copy build/eco3_eco2/src. eco2/bench_on_grade holds the grade's RTL with ECO 2's
+# patched bench, for the bench's failing case
 [vars]
-copy = "src"
+copy = "eco3_eco2/src"
 
-# The patched sources' synthesis is the reference for equivalence, and the layout is the ECO's, in metal alone, on
-# the routed database of the grade with spare cells
+# The patched sources' synthesis is the reference for equivalence, and the layout is ECO 3's on ECO 2's routed
+# database, both in metal alone on the grade with spare cells
 [files]
-synth = "build/eco2/synth.v"
-def = "build/eco2/final.def"
-gds = "build/eco2/final.gds"
+synth = "build/eco3_eco2/synth.v"
+def = "build/eco3_eco2/final.def"
+gds = "build/eco3_eco2/final.gds"
 
 # Restricted views, built from the kit by 'make lib'
 [platform]
@@ -32,11 +33,11 @@ lib = ["build/lib/asap7sc7p5t_*_FF.lib"]
 
 [[mode]]
 name = "func"
-sdc = ["build/eco2/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_eco2/src/constraints/rosetown_ecr.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco2/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_eco2/src/constraints/rosetown_ecr.sdc"]
 
 # The kit ships an empty stub for the 128x64 and OR-on-write models for the others
 [[macro]]
@@ -76,7 +77,8 @@ reason = "register addresses are word addresses, so the two byte-offset bits are
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+gated_by = ["u_reg_reset.stage2_n", "u_core_reset.stage2_n"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer; each leaves its domain through an AND with its own domain's reset synchronizer, inverted, so that it falls as that reset asserts (functional ECO 3)"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,6 +106,20 @@ reason = "the register reset's synchronizer: asserted asynchronously, released o
 
 [[crossing]]
 scheme = "reset"
+from = ["u_reg_reset.stage2_n"]
+to = ["u_reg_file.u_req_sync.stage1"]
+modes = ["func"]
+reason = "the register reset's assertion takes xfer_req low at the core's request synchronizer through the AND of functional ECO 3, so that a register port in reset sends no request; it enters clk_core through the two-flop synchronizer like the request itself"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_n"]
+to = ["u_reg_port.u_ack_sync.stage1"]
+modes = ["func"]
+reason = "the core reset's assertion takes xfer_ack low at the register port's acknowledge synchronizer through the AND of functional ECO 3, so that a core in reset sends no acknowledge; it enters clk_reg through the two-flop synchronizer like the acknowledge itself"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_reg.stage1_n", "u_core_reset_reg.stage2_n"]
 modes = ["func"]
@@ -115,11 +131,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "a reset's assertion passes through its synchronizer's asynchronous clear to the synchronous resets and clock-gate enables of its domain, and the core reset's copy in clk_reg reaches the register port's one sampling flop (core_seen_q) and reg_ack; the reset is held for at least four cycles of its clock, so every flop has settled by its release, which is synchronous"
 
-# Functional ECO 2 in metal alone on the routed database of the grade with spare cells
+# Functional ECO 2, then functional ECO 3, in metal alone on the routed database of the grade with spare cells
 [frozen]
 start = "build/grade_spares/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "ECO 2 reconnects pins of the base's own and spare cells and routes the changed nets: no cell, fill included, is added, removed, moved or resized, so the base layers are those of the grade with spares"
+reason = "ECO 2 and ECO 3 reconnect pins of the base's own and spare cells and route the changed nets: no cell, fill included, is added, removed, moved or resized, so the base layers are those of the grade with spares"
 
 [[goal]]
 figure = "cells_added"

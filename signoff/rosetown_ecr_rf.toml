@@ -1,16 +1,18 @@
 include = "signoff/rosetown_ecr_rf.limits.toml"
-design = "build/rf/src/design.json"
+design = "build/eco3_rf/src/design.json"
 patience = 3
 
 # The register-file derivative: release 1.1's function with one two-port register file per heap bank in place of the
 # two single-port SRAMs, 13 macros, laid out at 850 MHz in a smaller outline with spare cells, from the patched copy
-# build/rf/src (doc/plan.rst, section "Register-file derivative"). Equivalence is proved against its own synthesis.
-# -D layout=NAME reads another build folder's layout, for trials
+# build/rf/src (Rosetown-ECR plan, section "Register-file derivative"), then functional ECO 3 in metal alone on its
+# spare cells, with ECO 3's patch in the copy build/eco3_rf/src (the same plan, section "Functional ECO 3:
+# register-port reset mend"). Equivalence is proved against that copy's synthesis. -D layout=NAME reads another build
+# folder's layout, for trials
 [vars]
-layout = "rf"
+layout = "eco3_rf"
 
 [files]
-synth = "build/rf/synth.v"
+synth = "build/eco3_rf/synth.v"
 def = "build/$layout/final.def"
 gds = "build/$layout/final.gds"
 
@@ -34,11 +36,11 @@ lib = ["build/rf/lib/asap7sc7p5t_*_FF.lib"]
 
 [[mode]]
 name = "func"
-sdc = ["build/rf/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_rf/src/constraints/rosetown_ecr.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/rf/src/constraints/rosetown_ecr.sdc"]
+sdc = ["build/eco3_rf/src/constraints/rosetown_ecr.sdc"]
 
 # The kit's model of the register file has other ports than its LEF and Liberty, and it ships OR-on-write models for
 # the others
@@ -79,7 +81,8 @@ reason = "register addresses are word addresses, so the two byte-offset bits are
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+gated_by = ["u_reg_reset.stage2_n", "u_core_reset.stage2_n"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer; each leaves its domain through an AND with its own domain's reset synchronizer, inverted, so that it falls as that reset asserts (functional ECO 3)"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,6 +107,20 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.stage1_n", "u_reg_reset.stage2_n"]
 modes = ["func"]
 reason = "the register reset's synchronizer: asserted asynchronously, released on the second clk_reg edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.stage2_n"]
+to = ["u_reg_file.u_req_sync.stage1"]
+modes = ["func"]
+reason = "the register reset's assertion takes xfer_req low at the core's request synchronizer through the AND of functional ECO 3, so that a register port in reset sends no request; it enters clk_core through the two-flop synchronizer like the request itself"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_n"]
+to = ["u_reg_port.u_ack_sync.stage1"]
+modes = ["func"]
+reason = "the core reset's assertion takes xfer_ack low at the register port's acknowledge synchronizer through the AND of functional ECO 3, so that a core in reset sends no acknowledge; it enters clk_reg through the two-flop synchronizer like the acknowledge itself"
 
 [[crossing]]
 scheme = "reset"
