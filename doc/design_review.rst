@@ -497,3 +497,61 @@ with level 5 written before level 4 after the last step and no wait. Two for exp
 8 cycles apart, because the second waited for both buffers to drain. A core reset at a sift-down's level 2 with a
 word in the odd buffer cleared it with both ports idle. The model's check never fired. The testbench was not added
 to the repository.
+
+Functional ECO 3
+----------------
+
+Functional ECO 3 (plan, section "Functional ECO 3: register-port reset mend") was read against the interface's
+resets and the requirements' rule that no port accepts a transfer while the logic behind it is in reset, and every
+signal that crosses between ``clk_core`` and ``clk_reg`` was listed from the RTL: the request and acknowledge, the
+held address, direction, data and read data, and ECO 1's copy of the core reset. No reviewer outside this work read
+the change. H1 came with the change request; H2 to H4 were found by reading the RTL and the reset paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Power-up from an unknown state. ``clk_reg`` rises 0.6 ns before ``rst_core_n`` rises, and ``rst_reg_n`` falls
+       0.3 ns after that edge. The core leaves its reset before the next ``clk_reg`` edge, synchronizes the port's
+       ``xfer_req``, which the register reset clears only at that edge, and carries out an access with the port's
+       unknown address and data: in four states CONTROL, CAPACITY, EXPERT_BASE and STATUS read unknown and
+       ``s_axis_tready`` is unknown after the sweep.
+     - serious
+     - ``xfer_req`` leaves the port through an AND with the inverted register reset, which rises with its pin.
+     - The four-state reset check in the staggered order (``make xprop``, ``+order=staggered``): it fails on each
+       configuration's database before the ECO (``eco3-NAME-xprop-fails``, run on every ``make signoff``) and passes
+       on the database after it.
+   * - H2
+     - The same in the other direction: ``xfer_ack`` leaves the register file from a flop that the core reset clears
+       only at its first ``clk_core`` edge, so for up to one core period the port can see an acknowledge from a core
+       in reset.
+     - minor
+     - ``xfer_ack`` leaves the register file through an AND with the inverted core reset.
+     - Sign-off's equivalence with the patched RTL and its crossing check, which finds the core reset's path into the
+       port's synchronizer. No simulation shows a failure without the gate: the port takes no synchronized
+       acknowledge while ECO 1's copy of the core reset is seen, which covers the same window.
+   * - H3
+     - A core reset that ends before the register reset begins at power-up lets the core act on the port's random
+       state, whatever the gates do, since the register reset has not yet asserted.
+     - serious
+     - None in the design: the interface and the integration notes state the power-up order, ``rst_reg_n`` falls
+       before ``rst_core_n`` rises.
+     - Not covered by a test; the four-state check's orders all keep the stated order.
+   * - H4
+     - Release 1.0 and release 1.2's grade (and the grade with spare cells that revision B is built on) are not
+       delivered configurations and keep the ungated request.
+     - minor
+     - None; the interface's section "Resets" gives the order that such layouts need.
+     - Their own checks run the four-state check in the staggered order as a failing case.
+
+What has been run for ECO 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state reset check in the three orders on each configuration's database before and after the ECO, the ECO's
+layout on each of the four databases, sign-off's runs and each configuration's own checks (run record "Release 1.6").

@@ -75,7 +75,8 @@ Clock        Pin        ``func``   ``shift``  Uncertainty in the block's SDC  Me
 ============ ========== ========== ========== =============================== ==========================
 
 The two clocks are asynchronous, and the block needs no phase relation between them. Every crossing inside is
-synchronized and bounded by the block's own constraints. In scan shift both pins carry the 100 MHz shift clock. The
+synchronized and bounded by the block's own constraints. ``clk_reg`` may stop while ``clk_core`` runs. The stream is
+not affected, and an access in progress completes once ``clk_reg`` runs again. In scan shift both pins carry the 100 MHz shift clock. The
 block has no clock outputs. The mean arrival is sign-off's figure over the registers of each tree, and the port
 registers of ``clk_core`` lie within 19.9 ps of it at SS. The block's ``clk_core`` skew is 62.3 ps at SS over all
 15,811 registers in the own checks of the same ``make signoff`` call (run record "Full sign-off run").
@@ -85,13 +86,15 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in the block. The
 chip must hold each low for at least four cycles of its clock: 4.704 ns for ``rst_core_n`` and 20 ns for
-``rst_reg_n``. The two need no order between them, and together they end in the same state as each alone.
+``rst_reg_n``. At power-up ``rst_reg_n`` must fall before ``rst_core_n`` rises. After that the two resets need no
+order, and together they end in the same state as each alone (interface, section "Resets", which also gives the order
+that layouts without functional ECO 3 need).
 
 ================================ =================================================== ==============================
 Item                             ``rst_core_n`` alone                                ``rst_reg_n`` alone
 ================================ =================================================== ==============================
 ``s_axis_tready``,               low at once, ready held low through the table       not affected
-``m_axis_tvalid``                sweep of about 260 cycles after release
+``m_axis_tvalid``                sweep after release (interface, section "Resets")
 ``reg_ack``                      low at once (from ECO 1), and a pending request     low at once, and low
                                  waits until the release                             through the reset
 batches and streams              every batch in flight is dropped, and a streaming   not affected
@@ -101,6 +104,8 @@ register request in progress     served after the release, and again if its acce
                                  was done but its ``reg_ack`` not yet sampled (from  ``reg_ack``; held high
                                  ECO 1)                                              through the reset, it is
                                                                                      served again once
+request to the core              not affected                                        falls at once (from ECO 3),
+                                                                                     so the core starts no access
 ================================ =================================================== ==============================
 
 With ``scan_mode`` at 1 the synchronizers are bypassed and the reset pins act on the flops directly.
@@ -196,9 +201,10 @@ the M9 straps comes on top.
 Views
 -----
 
-``make views`` builds the hand-off views from the ECO's routed database into ``build/eco1/views`` in about a minute
-on four threads, and ``make views-check`` reads them back in about 10 s. ``make views-release`` and ``make
-views-check-release`` do the same for release 1.0's database. The views are not committed. Each
+``make views`` builds the hand-off views of the four delivered configurations, each from its routed database with
+functional ECO 3, into ``build/eco3_eco1/views`` (release 1.1), ``build/eco3_eco2/views`` (revision B),
+``build/eco3_compact/views`` and ``build/eco3_rf/views``, and ``make views-check`` reads them back. ``make
+views-release`` and ``make views-check-release`` do the same for release 1.0's database. The views are not committed. Each
 model is written in a session of its own, with one corner's libraries loaded, because a session with several corners
 gives the fast view slow delays.
 
@@ -505,18 +511,43 @@ What changes for the chip:
 * The block's timing models, abstract and SPEF are its own and must replace release 1.1's. Port budgets and the
   clock definitions are unchanged.
 
+Functional ECO 3
+----------------
+
+The ECO takes the register port's request to the core low as soon as the register reset asserts, and the core's
+acknowledge to the port low as soon as the core reset asserts (Rosetown-ECR plan, section "Functional ECO 3:
+register-port reset mend"). It is made on the routed database of each delivered configuration: in metal alone on
+four spare cells in revision B, the compact outline and the register-file derivative, and with two added cells in
+free sites beside the register port in release 1.1, which has no spares.
+
+=================================== ================================================================================
+Item                                What changed at the boundary
+=================================== ================================================================================
+ports, pins, pin order, outline     nothing
+resets                              the overlapping orders of the two resets end in the reset state; at power-up
+                                    ``rst_reg_n`` must fall before ``rst_core_n`` rises (interface, section
+                                    "Resets")
+registers, ID                       none added or moved; the ID keeps its value
+constraints                         none changed
+scan                                the same chains and flops; the new gates lie between a flop and the other
+                                    domain's synchronizer, so scan patterns must be generated on each delivery's
+                                    own netlist
+views                               ``make views`` builds them from the ECO 3 databases
+=================================== ================================================================================
+
 Known behaviours
 ----------------
 
 * ``s_axis_tready`` comes from a register and may fall on any edge, for example when a bank queue fills. The sender
   must not assume a ready latency. The output skid buffer lets the sink lower ``m_axis_tready`` on any edge.
-* After a core reset ``s_axis_tready`` stays low for about 260 cycles while the token table is swept, and
-  STATUS.SWEEP reads 1 meanwhile.
+* After a core reset ``s_axis_tready`` stays low while the token table is swept, for the number of cycles that the
+  interface gives in section "Resets", and STATUS.SWEEP reads 1 meanwhile.
 * From functional ECO 1, an access that ``reg_ack`` confirms took effect after every core reset that began at least
   3 ns before the ``clk_reg`` edge at which ``reg_ack`` is sampled. Release 1.0 could confirm a write that a core
   reset then undid, up to three ``clk_reg`` cycles (15 ns) after the reset ended. Configuration written before a
   core reset must still be written again after it.
-* STATUS.OUTPUT stays 1 for a few hundred cycles after a short batch, while the offset pass covers all eight slices.
+* STATUS.OUTPUT stays 1 after a short batch's last output beat while the offset pass covers all eight slices, for at
+  most the number of cycles that the interface gives in section "Register port".
 * From functional ECO 2 (revision B of the 1.0 GHz grade), the beats after an overrun up to and including the
   sender's next ``tlast`` beat are taken and dropped. STATUS does not show that a tail is being dropped, so a sender
   that stops inside a tail must end it with a ``tlast`` beat, or the core must be reset, before its next batch.

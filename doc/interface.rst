@@ -7,7 +7,8 @@ This document gives everything that can be seen at the ports and registers, and 
 the reference model.
 
 The compact outline (release 1.4) and the register-file derivative (release 1.5) have release 1.1's ports, register
-map and behaviour at the ports. The derivative's heap memories differ inside the block, which can change only the
+map and behaviour at the ports. Functional ECO 3 (release 1.6), which changes how the two resets meet, is in all four
+delivered configurations: release 1.1, revision B, the compact outline and the register-file derivative. The derivative's heap memories differ inside the block, which can change only the
 number of cycles that a batch takes, within the same bound.
 
 Ports
@@ -62,8 +63,8 @@ batch has fewer than C tokens. C is the CAPACITY register (1 to 63) as latched b
 Output beats
 ------------
 
-The output carries tokens 0 to N-1 of the batch in order. Each token's entries are sent in increasing expert order,
-four to a beat, so a token with k entries takes ceil(k / 4) beats, and a token that no expert kept takes one beat with
+The output carries tokens 0 to N-1 of the batch in order. Each token's entries are sent in increasing local expert
+index (0 to 31), so with EXPERT_BASE above 224 the global IDs wrap to 0 within a token's list. They go four to a beat, so a token with k entries takes ceil(k / 4) beats, and a token that no expert kept takes one beat with
 no entries. Every token therefore appears on the output, and the receiver never has to count.
 
 =========== ==========================================================================
@@ -145,7 +146,8 @@ A batch latches CAPACITY and EXPERT_BASE at its first accepted beat and keeps th
 last input beat the design finishes the batch's insertions, inverts the heaps into per-token lists and streams them.
 The next batch may start arriving once the previous batch's heaps have been read out, while its output is still
 streaming, so two batches can be live at once. A 1,024-token batch of random scores at C = 63, with the sink always
-ready, takes at most 10,000 ``clk_core`` cycles from its first accepted input beat to its last accepted output beat.
+ready, takes at most 10,000 ``clk_core`` cycles from its first accepted input beat to its last accepted output beat,
+also when the batch arrives while the previous one is still streaming. No bound is given for other batches.
 
 ``s_axis_tready`` is low during a core reset and the table sweep after it, between batches until the previous batch's
 heaps are free, while CONTROL.PAUSE is set (before a batch's first beat only), and whenever an insertion queue is
@@ -157,7 +159,8 @@ Register port
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four stable until
 ``reg_ack`` is high for one ``clk_reg`` cycle. Read data is valid in that cycle. The requester then lowers ``reg_req``,
 and the port takes a new request only after it has seen ``reg_req`` low. The access is carried out in ``clk_core``
-through a four-phase handshake, and an access takes about ten ``clk_reg`` cycles. ``reg_addr[1:0]`` is ignored.
+through a four-phase handshake. An access takes at most 12 ``clk_reg`` cycles, from the edge after which ``reg_req``
+rises to the edge that takes ``reg_ack``, when no reset comes in between. ``reg_addr[1:0]`` is ignored.
 
 ======= ============ ====== ============ ================================================================
 Address Register     Access Reset        Fields
@@ -178,15 +181,16 @@ Address Register     Access Reset        Fields
 Bits not listed read 0 and ignore writes. Addresses not listed read 0, ignore writes and are acknowledged. Writes to
 read-only registers are ignored.
 
-STATUS.SWEEP is 1 while the token table is swept after a core reset. INPUT is 1 while a batch is arriving or its
-insertions are still running. OUTPUT is 1 while a batch is being inverted or streamed, which includes the offset
-pass over all eight slices. After a short batch OUTPUT can therefore stay 1 for a few hundred cycles after the last
-output beat. BUSY is the OR of the three.
-The error flags are sticky and are cleared by writing 1 to them.
+STATUS.SWEEP is 1 while the token table is swept after a core reset. INPUT is 1 from the edge that accepts a batch's
+first beat until the batch's heaps are free for the next batch, which is when ``s_axis_tready`` can rise again. OUTPUT
+is 1 while a batch is being inverted or streamed, which includes the offset pass over all eight slices, so after a
+short batch OUTPUT stays 1 for at most 450 cycles after the last output beat. BUSY is the OR of the three.
+The error flags are sticky and are cleared by writing 1 to them. Flags, counters and STATUS bits show an event within
+3 ``clk_core`` cycles of the edge at which it happens.
 
 A batch is completed when its last output beat is accepted. BATCH_COUNT then increments, BATCH_CYCLES becomes the
-number of ``clk_core`` edges from the edge that accepted the batch's first input beat to the edge that accepted its last
-output beat, and TOKEN_COUNT becomes N.
+number of ``clk_core`` cycles between the edge that accepted the batch's first input beat and the edge that accepted
+its last output beat, the difference of their edge counts, and TOKEN_COUNT becomes N.
 
 Where requests meet
 -------------------
@@ -221,6 +225,10 @@ synchronizer. The minimum low time is four cycles of the domain's clock: 4.704 n
 ``rst_reg_n``. Four cycles cover the clock gates, which need one full cycle to open after reset asserts, and the one
 edge that the synchronous control flops need, with a cycle to spare either side.
 
+At power-up ``rst_reg_n`` must fall before ``rst_core_n`` rises. After that the two resets need no order. Until its
+first reset the register port's state is random, and a core that leaves its reset before the register reset has begun
+may act on it.
+
 A core reset does the following:
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, asynchronously, and no stream beat is transferred at or after
@@ -228,7 +236,8 @@ A core reset does the following:
 * Every batch in flight is discarded. A batch whose output was streaming ends without ``m_axis_tlast``, and the
   receiver must drop the partial batch.
 * All registers return to their reset values.
-* After release the token table is swept (about 260 cycles) with ``s_axis_tready`` low.
+* After release the token table is swept with ``s_axis_tready`` low. ``s_axis_tready`` rises after the 259th
+  ``clk_core`` edge that follows the release of ``rst_core_n``, so the first beat can be taken at the 260th.
 * The register port is not reset. ``reg_ack`` falls at once and stays low during the core reset. Every access that
   ``reg_ack`` confirms at a ``clk_reg`` edge took effect in ``clk_core`` after every core reset that began at least
   3 ns before that edge. A pending request, or one whose access the core reset may have undone, is carried out after
@@ -238,14 +247,22 @@ A core reset does the following:
 A register-port reset does the following:
 
 * ``reg_ack`` falls at once and stays low during the reset.
+* The port's request to the core falls at once, so the core starts no access for the port while the port is in
+  reset, even when the core leaves its own reset first.
 * A request in progress is dropped. Its write may or may not have been carried out in ``clk_core``, and no
   ``reg_ack`` is given for it during the reset.
 * After release the port waits until the core side of the handshake is idle, then takes ``reg_req`` as a new
   request. A request held high through the reset is therefore carried out again and acknowledged once.
 * Stream traffic and the registers are not affected.
 
-When both resets are asserted together the design ends in the same state as after each alone, and the first access
-after both end completes normally. Every reset may start at any point of a transfer or handshake.
+When both resets are asserted together, or overlap in either order, the design ends in the same state as after each
+alone, and the first access after both end completes normally. Every reset may start at any point of a transfer or
+handshake.
+
+Layouts without functional ECO 3 (releases 1.0 to 1.5) take the port's request down only at the first ``clk_reg``
+edge of the register reset. There a core reset that ends before that edge lets the core carry out an access from the
+port's state of before the reset, at power-up a random one, so the register reset must have seen a ``clk_reg`` edge
+before ``rst_core_n`` rises.
 
 The 3 ns cover the output's 2.5 ns budget and the path from ``rst_core_n`` to ``reg_ack``. A core reset that begins
 later, less than 3 ns before the edge at which ``reg_ack`` is sampled, may or may not take ``reg_ack`` low in time, so

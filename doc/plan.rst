@@ -588,8 +588,9 @@ queues, heaps, batches            sizes, valids and counters cleared, the      n
 registers                         reset values                                 not affected
 four-phase crossing               ``xfer_ack`` and its synchronizer cleared,   ``xfer_req`` cleared, the port waits for
                                   a held ``xfer_req`` is served after release  the synchronized ``xfer_ack`` to fall
-token table                       swept after release (about 260 cycles),      not affected
-                                  ``sweep_done`` then lets ready rise
+token table                       swept after release (the interface,          not affected
+                                  Resets, gives its length), ``sweep_done``
+                                  then lets ready rise
 ================================= ============================================ ============================================
 
 A register-port reset in the middle of a handshake can leave ``xfer_ack`` high in ``clk_core`` for a while. The port
@@ -1508,6 +1509,64 @@ and those nets cross the file on M6. The wire is the signed-off layout's (sign-o
 route left 2 gcell edges over the adjusted capacity, both in the open band at x = 125 um, and none over the real
 one; attempt 4 of the first RTL had 11, beside the upper files of columns 0 and 2. The run record gives the maps of
 each attempt.
+
+Functional ECO 3: register-port reset mend
+------------------------------------------
+
+Before this ECO the handshake's request left the register port from ``xfer_req``, a flop that the register reset
+clears only at its first ``clk_reg`` edge, up to 5 ns after the reset asserts, and ``xfer_we``, ``xfer_addr`` and
+``xfer_wdata`` have no reset. A core that leaves its own reset before that edge synchronizes the port's request of
+before the reset, at power-up a random one, takes the random address and data with it and carries out an access
+that nobody requested, which at power-up can set CONTROL.PAUSE or write CAPACITY or EXPERT_BASE. The core's
+``xfer_ack`` left its domain the same way, cleared only at the first ``clk_core`` edge of the core reset. From this
+ECO on each signal of the handshake falls as its own domain's reset asserts, as ``s_axis_tready``, ``m_axis_tvalid``
+and ``reg_ack`` already did, so a domain in reset sends no request or acknowledge to the other one. The ECO adds no
+feature, and the ID register keeps its value.
+
+Mechanism
+~~~~~~~~~
+
+At the top, the register file's ``xfer_req`` is the port's request ANDed with the inverted register reset
+(``rst_reg``), and the port's ``xfer_ack`` is the register file's acknowledge ANDed with the inverted core reset
+(``rst_core``). Each reset rises with its pin, through its synchronizer's asynchronous clear (and follows the pin in
+``scan_mode``), so each gate takes its signal low at once. Address, direction and data are read only behind the
+synchronized request, and read data only behind the synchronized acknowledge, so they need no gate. In the layouts
+each gate feeds only the first stage of the other domain's synchronizer: the flop's other loads in its own domain keep
+its output as it was. No other signal crosses between the clocks; ECO 1's copy of the core reset enters ``clk_reg``
+through its own two-flop synchronizer.
+
+The port's state is random until its first reset, so one order remains at power-up: ``rst_reg_n`` must fall before
+``rst_core_n`` rises (interface, section "Resets").
+
+The new paths fall under the bounds of the constraints as they are: from ``clk_reg`` registers to ``clk_core`` ones
+one core period, from ``clk_core`` registers to ``clk_reg`` ones one register period, and from each reset pin one
+period of its clock, with no hold relation between the clocks. No constraint changes. Sign-off's crossing check lists
+each reset's path into the other domain's synchronizer as a reset crossing, and the synchronizer entry names the two
+reset synchronizers as its gates.
+
+Layouts
+~~~~~~~
+
+The ECO is made on the routed database of each delivered configuration (``eco/eco3_layout.tcl``, ``make eco3``), with
+``eco/eco3_rtl.patch`` on a copy of that configuration's patched sources. Where the layout has spare cells each AND is
+a spare NAND and a spare inverter, in metal alone; release 1.1 has none, so there the ECO adds two ``AND2x2`` cells
+that the legalizer places in free sites beside the synchronizers, with fill taken out and put back around them.
+
+=============================== ========================= ============================================ ============
+Configuration                   Base database             Cells                                        Nets routed
+                                                                                                       again
+=============================== ========================= ============================================ ============
+release 1.1, 850 MHz            functional ECO 1          two ``AND2x2`` added at (7.2, 96.4) and      6
+                                                          (7.1, 97.2) um
+revision B, 1.0 GHz             functional ECO 2          spares: a NAND2 and an inverter of cluster   10
+                                                          35 (21 um from the synchronizer) and of
+                                                          cluster 21 (28 um)
+compact outline, 850 MHz        the compact outline       spares of cluster 20, 14 to 15 um away       9
+register-file derivative        the derivative            spares of cluster 35, 9 to 11 um away        9
+=============================== ========================= ============================================ ============
+
+Each configuration keeps its sign-off configuration name. Revision B with the ECO stays metal-only on the grade's base
+with spare cells, and the earlier databases keep their folders and rebuild as before.
 
 Estimates
 ---------
