@@ -8,10 +8,10 @@ each step of a lane after the one before:
 * the function lane, on six sign-off jobs: ``make function`` (sign-off's lock, design, bench, coverage and mutant
   checks of release 1.0), ``make survivor-props survivor-props-fails`` (the premise checks for the surviving mutants
   and their failing cases, run record "Mutant proofs and patience"), ``make eco1-function eco1-bench-fails``
-  (the same sign-off checks of functional ECO 1's patched design, and its bench sweep failing on release 1.0's RTL),
-  ``make eco2-ci eco2-bench-fails`` (sign-off's lock, design and bench checks of functional ECO 2's patched
-  design, and its bench failing on the grade's RTL), and ``make rf-function`` (sign-off's lock, design and bench
-  checks of the register-file derivative's patched design);
+  (the same sign-off checks of release 1.1's patched design with functional ECO 3, and ECO 1's bench sweep failing
+  on release 1.0's RTL), ``make eco2-ci eco2-bench-fails`` (sign-off's lock, design and bench checks of revision B's
+  patched design with ECO 3, and ECO 2's bench failing on the grade's RTL), and ``make rf-function`` (sign-off's
+  lock, design and bench checks of the register-file derivative's patched design with ECO 3);
 * the flow lane, on eight threads: ``make ci-flow`` (release 1.0's restricted views, synthesis, floorplan with the
   power grid and scan swap, stitching, global placement, the approved-list check of every netlist and layout, the
   constraint check of both modes, equivalence of the global placement netlist with the RTL, the early sign-off run
@@ -19,20 +19,38 @@ each step of a lane after the one before:
   then ``make grade-ci`` (the 1.0 GHz grade's lock, design and bench checks, the locked bench at 1.0 ns, its
   synthesis, floorplan and global placement, and its early sign-off run), then ``make compact-ci`` (the compact
   outline's synthesis, floorplan with its power grid and scan swap, stitching and global
-  placement, the floorplan check on that database with the 65% floor, and its early sign-off run), then ``make
-  rf-ci`` (the same for the register-file derivative, with its own views).
+  placement, the floorplan check on that database with the 65% floor, and its early sign-off run with the
+  constraints of its ECO 3 copy, which are the outline's own), then ``make rf-ci`` (the same for the
+  register-file derivative, with its own views).
 
 The rest of the layouts, the own checks on the final netlists and databases and their failing cases run with every
 ``make signoff``, after the sign-off command, so each is still seen to fail on its bad input on every full run,
 though not on every landing. The register-file derivative's coverage and mutant checks, its gate-level runs, its
-unit tests with their bad inputs (``make rf-unit rf-unit-fails``, in ``rf-checks``) and its floorplan check's bad
+unit tests with their bad inputs (``make rf-unit rf-unit-fails``, in ``rf-checks`` and ``eco3-rf-checks``) and its floorplan check's bad
 inputs (``make rf-floorplan-fails``) run in ``make signoff`` too. The compact outline's sign-off function checks (lock, design, bench, coverage and
 mutants) are not run in CI: its design, RTL and bench are functional ECO 1's, whose function checks the function
 lane runs, and its own sign-off run in ``make signoff`` runs them on its copy. Its floorplan check's failing case
-(release 1.1's floorplan, ``make compact-floorplan-fails``) runs in ``compact-checks``. So do the coverage and mutant checks of functional ECO 2's patched design (in its full
+(release 1.1's floorplan, ``make compact-floorplan-fails``) runs in ``compact-checks``, which ``make signoff`` no
+longer calls; ``eco3-compact-checks`` runs the outline's floorplan check on the ECO 3 database. So do the coverage and mutant checks of functional ECO 2's patched design (in its full
 sign-off run), the run of its bench with a core reset in every cycle of a drop (``make eco2-reset-sweep``, in
-``eco2-checks``) and the rebuild check of the released layouts. ``make eco2-function`` runs ECO 2's function
+``eco3-eco2-checks`` on the ECO 3 copy), functional ECO 3's layouts and own checks, with the four-state reset in
+the staggered order failing on each database before the ECO, and the rebuild check of the earlier layouts. ``make eco2-function`` runs ECO 2's function
 checks alone.
+
+Functional ECO 3's copies, 97be1e0
+----------------------------------
+
+From a fresh clone of 97be1e0 with an empty home folder and an environment of ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``
+and ``PYTHON_EXE`` alone::
+
+    git clone /work/main /var/cache/rosetown/ci16
+    cd /var/cache/rosetown/ci16
+    env -i PATH=$PATH HOME=$(mktemp -d) FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT PYTHON_EXE=$PYTHON_EXE .ci/run
+
+it passed in 1,145 s (19.1 minutes), within the aim of 20, with the clean clone's ``make signoff`` of the same commit
+building its layouts beside it and the checkout's views being written and read back for part of the time. The
+function lane's ECO 1, ECO 2 and derivative steps now read the ECO 3 copies (``build/eco3_NAME/src``), which make
+builds from the patches in seconds; ``eco1-bench-fails`` and ``eco2-bench-fails`` failed their benches as they should.
 
 The register-file derivative's steps, 4c172b7
 ---------------------------------------------

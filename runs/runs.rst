@@ -83,6 +83,17 @@ B on the final RTL,                                                   (worst)
 clean clone for release   sign-off  +57.9 ps         0                +7.2 ps        none     0       28,012 (8,601)
 1.5, 4c172b7 (register
 files)
+ECO 3 on release 1.1,     sign-off  +52.8 ps         0                +8.4 ps        none     0       42,561 (8,949)
+16a7bae                                                               (worst)
+ECO 3 on revision B,      sign-off  +40.1 ps         0                +6.8 ps        none     0       42,561 (9,030)
+16a7bae                                                               (worst)
+ECO 3 on the compact      sign-off  +67.8 ps         0                +6.7 ps        none     0       33,886 (8,949)
+outline, 16a7bae                                                      (worst)
+ECO 3 on register files,  sign-off  +57.9 ps         0                +7.2 ps        none     0       28,012 (8,601)
+16a7bae                                                               (worst)
+clean clone for release   sign-off  +52.8 to +67.8   0                +6.7 to +8.4   none     0       as above
+1.6, 97be1e0 (four ECO 3            ps (by                            ps (worst)
+configurations)                     configuration)
 ========================= ========= ================ ================ ============== ======== ======= ===============
 
 Hold is given as func / shift, or as the worst of both where only sign-off's summary figure was kept. Shift setup
@@ -109,7 +120,10 @@ fourth gave SIGNOFF PASS, as did the clean clone of dbe2486 that rebuilt it with
 second routed with 2,416 violations at the files' pin edges, attempt 3 (placement regions) was dropped at global
 placement, attempt 4 ran sign-off on the first RTL and failed its gate-level runs, and rebuild B of the final RTL
 passed every check but the mutant score, which is listed, as did the clean clone of 4c172b7 that rebuilt it with
-every earlier layout for release 1.5 (run record "Release 1.5"). The turned-macro runs
+every earlier layout for release 1.5 (run record "Release 1.5"). The ECO 3 rows are functional ECO 3 on the four
+delivered layouts (run record "Release 1.6"): release 1.1, revision B and the compact outline gave SIGNOFF PASS and
+the derivative SIGNOFF OPEN on its mutant score alone. Their areas are their bases', since the ECO adds two cells to
+release 1.1 and none to the others. The turned-macro runs
 of e6d7972 and 27b2dbd stopped at detailed routing, whose violations are the router's. The first run used the RTL of the
 working tree on top of 189d53c, before the bank and inversion engine shrank; the others used their commit's RTL.
 
@@ -152,3 +166,6 @@ Records
 * "Register-file derivative verification": coverage, mutants and their survivors, the heap bank's unit tests, and
   the gate-level runs with the read-and-write check.
 * "Release 1.5": the clean-clone sign-off run of all six configurations, the derivative's release run and CI.
+* "Release 1.6": functional ECO 3 on the four delivered configurations, the four-state reset in three orders before
+  and after it, their sign-off and own checks, the clean-clone sign-off run of all six configurations, CI, and the
+  documents' change for the interface's open figures.
